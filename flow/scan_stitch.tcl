@@ -27,7 +27,8 @@ dict for {clock chains} $scan_chains {
     }
     dict unset unchained $name
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $name]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $name \
+      [[[$inst findITerm CLK] getNet] getName]]
   }
   dict set domains $clock $flops
 }
@@ -47,8 +48,45 @@ proc first_stage {name} {
 # ORDER
 # The domain's flops are cut into one horizontal strip a chain, south to
 # north in chain order, as the scan ports are on the west and east edges.
-# Within a strip the chain runs west to east through columns, up and down
-# in turn. A column is about two flops' pitch wide.
+# Within a strip the chain runs through columns about two flops' pitch wide,
+# up and down in turn, from the edge of its scan input towards that of its
+# scan output. Where both ports are on one edge, the chain runs out along
+# the strip's south half and back along its north half.
+proc pin_side {name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [expr {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax] ? "west" : "east"}]
+}
+
+# The flops behind one clock gate, or on the free clock, follow each other,
+# since their tree reaches them at nearly the same time. A step from one
+# such group to another costs hold buffers. Groups are taken in the order of
+# their mean x along the chain's direction.
+proc snake {flops x_low column_width direction} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 4] $flop
+  }
+  set ranked {}
+  dict for {clock members} $groups {
+    set xs [lmap flop $members {lindex $flop 1}]
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $members]
+  }
+  set order {}
+  foreach group [lsort -real $direction -index 0 $ranked] {
+    set columns [dict create]
+    foreach flop [lindex $group 1] {
+      dict lappend columns [expr {([lindex $flop 1] - $x_low) / $column_width}] $flop
+    }
+    set turn 0
+    foreach column [lsort -integer $direction [dict keys $columns]] {
+      lappend order {*}[sort_by [dict get $columns $column] 2 [expr {[incr turn] % 2 ? "-increasing" : "-decreasing"}]]
+    }
+  }
+  return $order
+}
+
 set chains {}
 dict for {clock flops} $domains {
   set numbers [dict get $scan_chains $clock]
@@ -56,29 +94,33 @@ dict for {clock flops} $domains {
   set flops [sort_by $flops 2]
   set total [llength $flops]
   for {set i 0} {$i < $count} {incr i} {
+    set number [lindex $numbers $i]
     set strip [lrange $flops [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
     if {[llength $strip] > $scan_chain_limit} {
-      utl::error FLW 31 "chain [lindex $numbers $i] on $clock needs [llength $strip] flops, over $scan_chain_limit"
+      utl::error FLW 31 "chain $number on $clock needs [llength $strip] flops, over $scan_chain_limit"
     }
     set xs [lmap flop $strip {lindex $flop 1}]
     set ys [lmap flop $strip {lindex $flop 2}]
     set x_low [tcl::mathfunc::min {*}$xs]
     set area [expr {double([tcl::mathfunc::max {*}$xs] - $x_low) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
     set column_width [expr {max(1, int(2 * sqrt($area / [llength $strip])))}]
-    set columns [dict create]
-    foreach flop $strip {
-      dict lappend columns [expr {([lindex $flop 1] - $x_low) / $column_width}] $flop
-    }
-    set order {}
-    foreach column [lsort -integer [dict keys $columns]] {
-      lappend order {*}[sort_by [dict get $columns $column] 2 [expr {$column % 2 ? "-decreasing" : "-increasing"}]]
+    set in_side [pin_side "scan_in\[$number\]"]
+    set out_side [pin_side "scan_out\[$number\]"]
+    set outward [expr {$in_side eq "west" ? "-increasing" : "-decreasing"}]
+    if {$in_side ne $out_side} {
+      set order [snake $strip $x_low $column_width $outward]
+    } else {
+      set half [expr {[llength $strip] / 2}]
+      set inward [expr {$in_side eq "west" ? "-decreasing" : "-increasing"}]
+      set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] $x_low $column_width $outward] \
+        [snake [lrange $strip $half end] $x_low $column_width $inward]]
     }
     for {set last [expr {[llength $order] - 1}]} {$last > 0 && [first_stage [lindex $order $last 3]]} {incr last -1} {}
     if {$last == 0} {
-      utl::error FLW 32 "chain [lindex $numbers $i] holds only synchronizer first stages"
+      utl::error FLW 32 "chain $number holds only synchronizer first stages"
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-    lappend chains [list [lindex $numbers $i] $clock [lmap flop $order {lindex $flop 0}]]
+    lappend chains [list $number $clock [lmap flop $order {lindex $flop 0}]]
   }
 }
 

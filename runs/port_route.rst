@@ -78,3 +78,45 @@ wrong).
 Not run on this database: function and logic checks on the netlists, DRC, LVS and
 flat timing with the top. The ``lnk_clk`` hold
 slack at FF (+5.4 ps) is inside the 6 ps margin that flat timing may take.
+
+Second build
+------------
+
+The partition was built again from synthesis by ``make views LEVEL=cxl_rx_port
+THREADS=8`` after changes to the shared flow: chains stitched from the edge of
+their scan input, SRAM clock pins moved onto the register tree (the partition
+has none), the flow's constraints without setup from ``scan_en``, and the GDS
+copied among the views. The RTL and the partition's settings were unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup WNS at SS (ps)
+     - hold WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - insertion at SS (ps)
+     - skew at SS (ps)
+   * - ``core_clk``
+     - +23.3
+     - +30.0
+     - +7.0
+     - 90.9 to 131.0
+     - 40.1
+   * - ``lnk_clk``
+     - +424.1
+     - +23.7
+     - +3.8
+     - 126.1 to 173.9
+     - 47.8
+
+The worst setup path is still ``req_ready`` into the request output register.
+Global routing had no overflow, with M2 at 63.0% after repair, and detailed
+routing ended with 0 violations. Hold buffers are 2,038 cells, 148.6 um2 or
+3.36% of the cell area, SLVT cells 0.5%, and utilization 62.5% (59.5% placed).
+The eight chains hold 750 or 751 flops on ``lnk_clk`` and 623 on ``core_clk``.
+Hold at FF on ``lnk_clk`` is 3.8 ps, with the 8 ps uncertainty, in the flow's
+own timing.
+
+.. image:: img/port_final_r2.png
+   :width: 600

@@ -13,3 +13,25 @@ set clock_insertion_target {core_clk 440}
 set clock_insertion_limit {core_clk 590}
 set clock_partition_insertion {core_clk 100}
 set clock_skew_limit {core_clk 100}
+
+# The tree's buffers, largest at the root. The partitions' timing models
+# give their clock pins the partitions' own insertion, which the builder
+# counts in balancing.
+set clock_buffers {BUFx4 BUFx8 BUFx12 BUFx16f}
+set clock_root_buffer BUFx16f
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+
+# Macro sinks, the partitions' clock pins and the clock gates, share a leaf
+# two at most within 30 um, and long branches get a buffer every 100 um. On
+# the placed top this cut the latest arrival at SS from 603 to 558 ps.
+set clock_tree_options {-macro_clustering_size 2 -macro_clustering_max_diameter 30 -distance_between_buffers 100}
+
+# TIMING REPAIR
+# Hold repair may also use the kit's hold buffers, which the platform bars
+# with every other *xp* cell. Gated and free branches of the tree reach the
+# band up to about 90 ps apart at FF, so thousands of scan and register
+# paths need more delay than small buffers give.
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}

@@ -116,6 +116,20 @@ utl::info FLW 41 [format "Band: %d banks of two SRAMs about a %.1f um pin channe
   $bank_count $bank_channel_width $bank_gap [microns $band_x] [microns $band_end] \
   [microns $sram_y] [microns [expr {$sram_y + $sram_height}]] [microns $partition_y] [microns $partition_top]]
 
+# KEEP-OUTS
+# Each macro carries its halo, and a placement blockage over it keeps
+# standard cells off the ring.
+set halo [dbu $macro_halo]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master [kit_cell TAPCELL] -endcap_master [kit_cell TAPCELL] \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

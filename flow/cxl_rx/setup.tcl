@@ -46,10 +46,19 @@ set unconstrained_pins {u_port*/core_rst_n u_port*/lnk_rst_n}
 set power_grid_check floorplan
 
 # ROUTING
+# M2 and M3 carry the pin access, and M7 the supply straps over the
+# partitions.
 set signal_layers M2-M7
+set global_route_adjustment {M2 0.6 M3 0.5 M4 0.3 M5 0.15 M6 0.15 M7 0.3}
 
 # PLACEMENT
 set place_density 0.35
+
+# FINISHING
+# The SRAM abstract has no layout of its own, so its cells stay empty in
+# the GDS.
+set fill_cells {FILLER FILLERxp5}
+set macro_gds_files [list $partition_views/cxl_rx_port.gds]
 
 # SCAN
 # The top's own chains, by clock, numbered as the scan ports and stitched

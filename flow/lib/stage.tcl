@@ -47,10 +47,13 @@ proc read_constraints {mode {file ""}} {
 
 # The scan enable is left free in the flow. Held by case analysis, its net
 # would get no port buffer and no fanout repair, and the shift paths no hold
-# repair.
+# repair. Its own setup paths are then left out: every mode of sign-off holds
+# the enable constant, and the tester gives it cycles to settle between shift
+# and capture, so a late enable is no reason to resize logic.
 proc read_flow_constraints {} {
   read_constraints func
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Once ::clock_tree_built is set, the constraints measure port budgets from
@@ -190,7 +193,13 @@ proc repair_hold {margin} {
   foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
   }
-  repair_timing -hold -hold_margin $margin
+  if {[info exists ::hold_buffer_cells]} {
+    unset_dont_use [lmap cell $::hold_buffer_cells {kit_cell $cell}]
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+  if {[info exists ::hold_buffer_cells]} {
+    set_dont_use [lmap cell $::hold_buffer_cells {kit_cell $cell}]
+  }
   set count 0
   set number 0
   foreach inst [$block getInsts] {

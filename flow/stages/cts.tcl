@@ -2,10 +2,77 @@ source flow/lib/stage.tcl
 open_stage 3_place {SS FF}
 set_dont_use $kit_dont_use
 
+# SRAM CLOCK PINS
+# The tree builder puts SRAMs on one macro tree with the partitions, which
+# clocks the SRAMs well ahead of their registers. Their clock pins leave the
+# clock net here and join the register tree once it is built.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    lappend sram_clock_pins $pin
+  }
+}
+
 # CLOCK TREE
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list [lmap buffer $clock_buffers {kit_cell $buffer}] -root_buf [kit_cell $clock_root_buffer] \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
+
+# Each SRAM takes the nearest leaf of the tree whose path from the root
+# passes no clock gate.
+proc ungated_leaf {net} {
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers 0
+  foreach sink [$net getITerms] {
+    if {[[$sink getMTerm] getName] eq "CLK" && [[[$sink getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers && [ungated_leaf $net]} {
+    lappend leaves [list $net {*}[$inst getLocation]]
+  }
+}
+foreach pin $sram_clock_pins {
+  lassign [[$pin getInst] getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $leaf 0]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 50 "no ungated register leaf for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  utl::info FLW 51 "[[$pin getInst] getName] clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away"
+}
 estimate_parasitics -placement
 detailed_placement
 

@@ -18,3 +18,6 @@ write_verilog -remove_cells $physical_cells $views/$design.v
 # The kit has one set of extraction rules, so the final stage's SPEF serves
 # every corner.
 file copy -force $build/6_final.spef $views/$design.spef
+
+# LAYOUT
+file copy -force $build/6_final.gds $views/$design.gds

@@ -1,0 +1,76 @@
+Top placement
+=============
+
+The top was placed by ``make place LEVEL=cxl_rx THREADS=8`` on the partition's
+views from its routed database (``port-route-1``), with scan flops, clock gates,
+ideal clocks, 5% OCV and the specification's uncertainties. The outline follows
+from the partition: eight partitions of 105.462 x 71.010 um with their halos and
+seven channels of 8.586 um make a core 903.798 um wide, and the die is
+906.390 x 226.530 um (4.00:1). The band holds eight banks from x = 264.3 to
+642.4 um, with the SRAM row at y = 131.8 to 173.8 um.
+
+First run
+---------
+
+The first run on the real views reported the scan enable as the worst path at
+both clocks::
+
+    -1136.7 ps  scan_en (core_clk) to u_port7/scan_en (lnk7_clk)
+     -668.2 ps  scan_en (core_clk) to u_rsp7/out_data[126]_reg/SE (core_clk)
+
+The flow leaves ``scan_en`` free so that its net is buffered and the shift paths
+get hold repair, but every sign-off mode holds it constant. Its setup paths, a
+tree of about 25 buffers to 11,000 flops and the partitions' scan pins, only
+steered repair away from real paths. The flow's constraints now leave out setup
+from ``scan_en``. A session on the same database with that change read
+-62.5 ps on ``core_clk`` (TNS -1,037.7 ps), from an input buffer's empty flag
+through the write arbiter to an SRAM's write data, and +887 ps on the link
+clocks.
+
+Chains 67 to 69, whose scan ports are on the east edge, ran west to east, so
+scan_in[69] reached its first flop across the die (-2,407.6 ps in the run
+before). Stitching now runs from the edge of each chain's scan input, and out
+and back where both ports are on one edge.
+
+Second run
+----------
+
+The second run added a halo and a placement blockage of 1.08 um round every
+macro, and the constraint change above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup WNS at SS (ps)
+     - TNS (ps)
+     - failing endpoints
+     - hold WNS at SS (ps)
+   * - ``core_clk``
+     - -96.4
+     - -1,442.1
+     - 58
+     - +12.0
+   * - ``lnk0_clk`` to ``lnk7_clk``
+     - +817.7 to +887.7
+     - 0
+     - 0
+     - +110.4
+   * - ``ring_clk``
+     - +3,268.6
+     - 0
+     - 0
+     - +17.8
+
+The worst paths all run from ``u_queues/g_port[1].u_input/buffer_empty_reg``
+through the write arbiter to the write data of bank 0, at the west end of the
+band. The top has 73,215 cells with 81,157.7 um2 of area, the partitions
+included, and 2,309 SLVT cells (3.2%). The seven chains hold 1,734 or 1,735
+flops on ``core_clk`` and 664 on ``ring_clk``.
+
+The placer's own routability estimate ended with 25.5% of its tiles over
+capacity, and the standard cells crowd round the band at the target density of
+0.35 while the rest of the band's height stays empty.
+
+.. image:: img/top_place_r2.png
+   :width: 700
