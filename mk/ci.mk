@@ -1,18 +1,24 @@
 # CONTINUOUS INTEGRATION
 # Everything here runs on each landing: the locked limits, the design
-# descriptions, the bench and its mutants at both levels, the partition
-# through placement with its early sign-off and floorplan check, and the
-# test of the floorplan check itself.
+# descriptions, the bench with its mutants and coverage at both levels, the
+# partition through placement with its early sign-off and floorplan check,
+# the four-state reset simulation, and the tests of the project's own
+# checks. The sign-off runs and the flow go side by side (make -j3 ci).
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-flow check-floorplan test-checks
+.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow check-floorplan test-checks
 
-ci: ci-function ci-flow test-checks
+ci: ci-function ci-flow test-checks xcheck test-xcheck
 
-ci-function:
-	$(SIGNOFF) run signoff/cxl_rx.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_cxl_rx
-	$(SIGNOFF) run signoff/cxl_rx_port.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_cxl_rx_port
+ci-function: ci-function-top ci-function-partition
+
+ci-function-top:
+	$(SIGNOFF) run signoff/cxl_rx.toml --only $(CI_FUNCTION) --out $(CI_OUT)/ci_cxl_rx
+
+ci-function-partition:
+	$(SIGNOFF) run signoff/cxl_rx_port.toml --only $(CI_FUNCTION) --out $(CI_OUT)/ci_cxl_rx_port
 
 ci-flow:
 	$(MAKE) place LEVEL=cxl_rx_port THREADS=8
@@ -26,7 +32,7 @@ check-floorplan:
 
 # A check of our own must fail on a bad input: here a partition whose flow
 # settings route signals on M7.
-test-checks:
+test-checks: ci-flow
 	! LEVEL=cxl_rx_port SETUP=tests/cases/partition_setup_m7.tcl FLOORPLAN_DB=build/cxl_rx_port/2_floorplan.odb \
 	  PLACED_DB=build/cxl_rx_port/3_place.odb SCAN_CHAINS=build/cxl_rx_port/reports/scan_chains.txt \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
