@@ -140,4 +140,4 @@ clean:
 
 FORCE:
 
-include mk/ci.mk
+include mk/ci.mk mk/xcheck.mk mk/checks.mk
