@@ -80,3 +80,41 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "raw pin resets, asserted asynchronously and released on their own clock by reset_sync here and, for core_rst_n, inside each partition"
+
+[[crossing]]
+scheme = "reset"
+from = ["lnk*_rst_n"]
+reason = "raw link resets, which go straight to their partition and are released on lnk_clk by its reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.stage2_reg"]
+reason = "released ring reset, a level held for at least eight ring cycles, seen on core_clk through sync_cell as ring_running"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_cross.request_reg", "u_settings_cross.acknowledge_reg"]
+reason = "settings bundle toggles, the ring's request to core_clk and the core's acknowledge back to ring_clk, each through sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_cross.request_reg", "u_status_cross.acknowledge_reg"]
+reason = "status bundle toggles, the core's request to ring_clk and the ring's acknowledge back to core_clk, each through sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cross.hold[*]_reg"]
+to = ["u_settings_cross.settings[*]_reg", "u_settings_cross.last_sequence_reg", "u_settings_cross.inject_arm_reg"]
+reason = "settings bundle, held on ring_clk from its request toggle until the acknowledge returns, and taken on core_clk only in the cycle that the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cross.hold[*]_reg"]
+to = ["u_status_cross.ring_status[*]_reg"]
+reason = "status bundle, held on core_clk from its request toggle until the acknowledge returns, and taken on ring_clk only in the cycle that the synchronized request differs from the acknowledge"

@@ -83,3 +83,57 @@ input_ns = [0.0, 0.625]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.625]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["lnk_flit[12]", "lnk_flit[13]", "lnk_flit[14]", "lnk_flit[15]",
+         "lnk_flit[528]", "lnk_flit[529]", "lnk_flit[530]", "lnk_flit[531]",
+         "lnk_flit[532]", "lnk_flit[533]", "lnk_flit[534]", "lnk_flit[535]",
+         "lnk_flit[536]", "lnk_flit[537]", "lnk_flit[538]", "lnk_flit[539]",
+         "lnk_flit[540]", "lnk_flit[541]", "lnk_flit[542]", "lnk_flit[543]"]
+reason = "flit bits 15:12 are reserved header bits and bits 543:528 are the CRC, which is checked upstream and ignored here"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lnk_rst_n"]
+to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg", "u_lnk_reset.stage1_reg", "u_lnk_reset.stage2_reg"]
+reason = "raw pin resets, asserted asynchronously and released on their own clock by reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request_lanes.g_lane[*].u_write_pointer.gray[*]_reg", "u_response_fifo.u_write_pointer.gray[*]_reg"]
+reason = "write pointers of the request lanes and the response FIFO, registered Gray codes that cross to core_clk bit by bit through sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_credit_cross.received_gray[*]_reg", "u_credit_cross.read_gray[*]_reg"]
+reason = "running counts of credits received and requests read, registered Gray codes that move by one a core cycle and cross to lnk_clk bit by bit through sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drop_count.follower_gray[*]_reg"]
+reason = "registered Gray count that follows the drop count one step a link cycle and crosses to core_clk bit by bit through sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flush.core_busy_reg", "u_flush.link_busy_reg", "u_flush.link_done_reg"]
+reason = "flush handshake levels, each held until the other side has answered, through sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2_reg", "u_lnk_reset.stage2_reg"]
+reason = "synchronized reset levels, held for at least eight cycles, that start a flush on the other side through sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_lanes.g_lane[*].entry[*][*]_reg"]
+to = ["u_core_tx.fetch_data[*]_reg"]
+reason = "request lane words, read only at an index behind the synchronized write pointer of their lane and loaded only when that pointer shows the lane not empty"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_response_fifo.entry[*][*]_reg"]
+to = ["u_response_fifo.rsp_data[*]_reg", "u_response_fifo.rsp_valid[*]_reg"]
+reason = "response FIFO words, read only at an index behind the synchronized write pointer and loaded only when that pointer shows the FIFO not empty"
