@@ -35,7 +35,7 @@ SDC = constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
 STAMP = $(PYTHON) scripts/stamp.py
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log
 
-.PHONY: all synth floorplan place cts route finish views scan-check test-scan-check model clean FORCE
+.PHONY: all synth floorplan place cts route finish views model clean FORCE
 .DELETE_ON_ERROR:
 
 # BUILD is dropped from the environment so that each level gets its own.
@@ -114,23 +114,6 @@ $(BUILD)/views/$(LEVEL)_FF.lib: $(BUILD)/stamps/views
 	  CORNER=$$corner $(RUN_OPENROAD) $(BUILD)/logs/7_views_$$corner.log flow/stages/timing_model.tcl || exit 1; \
 	done
 
-# SCAN SHIFT
-# A pattern is shifted through every chain of the final netlist with the
-# kit's cell models.
-scan-check: $(BUILD)/views/$(LEVEL)_FF.lib
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/views/$(LEVEL).v $(BUILD)/reports/scan_chains.txt \
-	  $(BUILD)/scan_shift
-
-# The check must fail on a cut chain: here the first scan input of the
-# netlist is tied low.
-test-scan-check: $(BUILD)/views/$(LEVEL)_FF.lib
-	mkdir -p $(BUILD)/scan_shift_cut
-	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(BUILD)/views/$(LEVEL).v > $(BUILD)/scan_shift_cut/$(LEVEL).v
-	if $(PYTHON) scripts/scan_shift.py $(BUILD)/scan_shift_cut/$(LEVEL).v $(BUILD)/reports/scan_chains.txt \
-	  $(BUILD)/scan_shift_cut > $(BUILD)/scan_shift_cut/result.txt; then exit 1; fi
-	cat $(BUILD)/scan_shift_cut/result.txt
-	grep -qx "scan shift FAIL" $(BUILD)/scan_shift_cut/result.txt
-
 # MODELS
 model:
 	bash model/run.sh
@@ -140,4 +123,4 @@ clean:
 
 FORCE:
 
-include mk/ci.mk mk/xcheck.mk mk/checks.mk
+include mk/ci.mk mk/xcheck.mk mk/checks.mk mk/scan.mk
