@@ -74,3 +74,23 @@ capacity, and the standard cells crowd round the band at the target density of
 
 .. image:: img/top_place_r2.png
    :width: 700
+
+Third run
+---------
+
+The third run placed the top on the views of the partition's second build,
+with chains that keep the flops behind one clock gate together. Setup at SS
+came to -64.1 ps on ``core_clk`` (TNS -500.1 ps, 32 endpoints), about 5% of
+the period, on the same path from an input buffer's empty flag to the write
+data of bank 0. The link clocks had +833.1 ps or more, and ``ring_clk``
++3,340.9 ps. The chains' wire grew from 3,000 to 5,300 um to 5,100 to
+11,100 um, as each now visits its clock-gate groups one after another.
+
+A global route of the second run's placement, in a session of its own with the
+flow's layer adjustments, ended with no overflow on any layer (13.1% of the
+derated resource used, M2 at 19.8%) and -197.9 ps before any repair. The
+placer's estimate of 25% overflowed tiles was far from that, so the floorplan
+was kept.
+
+.. image:: img/top_place_r3.png
+   :width: 700
