@@ -1,0 +1,45 @@
+Partition sign-off
+==================
+
+``signoff run signoff/cxl_rx_port.toml --record`` ran in full on the
+partition's second build (``port-route-2``), in modes ``func`` and ``shift`` at
+SS, TT and FF, and ended with::
+
+    SIGNOFF PASS cxl_rx_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+A first full run on the same database failed structure and crossings only. Its
+20 unread inputs are the reserved header bits 15:12 and the CRC field 543:528
+of the flit, which the interface leaves unread. The 4,090 crossings were not
+yet listed. Both are now in ``signoff/cxl_rx_port.toml``, each with its reason:
+the reset synchronizers, the Gray pointers and counts, the flush handshake, and
+the FIFO storage qualified by the synchronized pointers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+   * - setup slack, worst mode and corner
+     - +23.2 ps
+   * - hold slack, worst mode and corner
+     - +6.9 ps
+   * - power on the workload
+     - 8.13 mW (2.11 mW in the clock)
+   * - static IR drop
+     - 0.28% (share 0.5%)
+   * - utilization
+     - 62.5% of a 103.302 x 68.850 um core
+   * - wire, router violations
+     - 137,802 um, 0
+   * - lines, branches covered
+     - 99.2%, 99.1%
+   * - mutants caught
+     - 29 of 30, 17 of 20 in control logic
+
+Its notes say what it left out. The DRC deck ran on 36 of the die's 88
+windows, and 13,368 markers in 15 rules that stock blocks also break were not
+judged. The kit has no LVS deck, so the GDS's metal and vias were traced to the
+cells' pins. Equivalence and the netlist comparison held ``scan_en`` at 0. The
+power comes from a run without cell delays, so glitch power is left out. The
+mutant survivors are a constant in the flush settle count, a guard in the
+flush exit and two reset terms.
