@@ -123,4 +123,4 @@ clean:
 
 FORCE:
 
-include mk/ci.mk mk/xcheck.mk mk/checks.mk mk/scan.mk
+include mk/ci.mk mk/xcheck.mk mk/checks.mk mk/scan.mk mk/flat.mk mk/signoff.mk

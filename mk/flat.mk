@@ -1,0 +1,53 @@
+# FLAT TIMING
+# The top's final netlist and parasitics with the partition's in each u_portN,
+# timed in OpenSTA, one session for each mode and corner. A session takes
+# several GB, so run at most two at once (make -j2 flat-timing).
+STA ?= sta
+TOP ?= build/cxl_rx
+PARTITION ?= build/cxl_rx_port
+TOP_VIEWS ?= $(TOP)/views
+FLAT_PARTITION_VIEWS ?= $(PARTITION)/views
+FLAT := build/flat
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+FLAT_INPUTS = $(TOP_VIEWS)/cxl_rx.v $(TOP_VIEWS)/cxl_rx.spef $(FLAT_PARTITION_VIEWS)/cxl_rx_port.v \
+  $(FLAT_PARTITION_VIEWS)/cxl_rx_port.spef scripts/flat_timing.tcl scripts/flat_procs.tcl flow/lib/kit.tcl \
+  flow/cxl_rx/clock.tcl flow/cxl_rx_port/clock.tcl $(wildcard constraints/cxl_rx_*.sdc)
+FLAT_VIEWS = TOP_SPEF=$(TOP_VIEWS)/cxl_rx.spef PARTITION_NETLIST=$(FLAT_PARTITION_VIEWS)/cxl_rx_port.v \
+  PARTITION_SPEF=$(FLAT_PARTITION_VIEWS)/cxl_rx_port.spef
+FLAT_STA = $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing test-flat-timing
+
+# Each session records its exit status, so that every session runs whatever
+# another one finds. The target fails when any of them failed.
+flat-timing: $(FLAT_SESSIONS:%=$(FLAT)/%/status)
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  echo "== $$session"; tail -n 1 $(FLAT)/$$session/flat_timing.log; \
+	  grep -s FAIL $(FLAT)/$$session/summary.txt || true; \
+	  [ "$$(cat $(FLAT)/$$session/status)" = 0 ] || status=1; \
+	done; exit $$status
+
+$(FLAT)/%/status: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	rm -f $(@D)/summary.txt
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REPORTS=$(@D) \
+	  TOP_NETLIST=$(TOP_VIEWS)/cxl_rx.v $(FLAT_VIEWS) $(FLAT_STA) > $(@D)/flat_timing.log 2>&1; \
+	  echo $$? > $@.part
+	mv $@.part $@
+
+# The check must fail on a bad input: here the top's netlist with the first
+# buffer that the core_clk port drives, a root of its tree, swapped for the
+# kit's weakest buffer, HB1xp67.
+FLAT_BAD := $(FLAT)/weak_root
+
+test-flat-timing: $(FLAT_INPUTS)
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)
+	sed -E "0,/^( *)BUF\w+ ([^ ]+ +\(\.A\(core_clk\),)/s//\1HB1xp67_ASAP7_75t_R \2/" $(TOP_VIEWS)/cxl_rx.v \
+	  > $(FLAT_BAD)/cxl_rx.v
+	test "$$(diff $(TOP_VIEWS)/cxl_rx.v $(FLAT_BAD)/cxl_rx.v | grep -c '^>')" = 1
+	if MODE=func CORNER=SS REPORTS=$(FLAT_BAD) TOP_NETLIST=$(FLAT_BAD)/cxl_rx.v $(FLAT_VIEWS) $(FLAT_STA) \
+	  > $(FLAT_BAD)/flat_timing.log 2>&1; then exit 1; fi
+	cat $(FLAT_BAD)/summary.txt
+	grep -Eq "^core_clk (insertion|skew) .* FAIL$$" $(FLAT_BAD)/summary.txt
