@@ -5,18 +5,18 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows DR1 to DR11
 are the faults found then. Rows C1 to C5 come from a second reading of the revised
 plan. Every fix below is in ``doc/specification.rst`` or ``doc/interface.rst``. The
-table names the test or run that covers each case, and the outcome of each is kept
-in the run records.
+table names the test or run that covers each case and its result.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 33 25
+   :widths: 5 26 7 28 20 14
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - DR1
      - Credits sent as one-cycle pulses on ``core_clk`` can fall between two
        samples of the 2 ns link clock, so the port loses credits and stops at 32
@@ -30,6 +30,7 @@ in the run records.
      - ``workload`` (``port_requests_per_kcycle``), the bench check that credits
        granted equal requests received plus credits held by the port model, port
        budgets in sign-off timing
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI; the partition's port budgets pass its sign-off timing, the top's are open
    * - DR2
      - A core reset alone clears the read pointer of a FIFO whose write pointer
        stands at 13, so 13 old requests are issued again. Clearing the write
@@ -42,6 +43,7 @@ in the run records.
      - ``core_reset`` and ``link_reset`` in mid-traffic with the scoreboard failing
        on any lost, repeated or invented request or response, the Murphi message
        model with resets
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI; the message model passed when last run (``doc/models.rst``)
    * - DR3
      - Port 5 is reset with requests in its output stage and in the top's input
        buffer. Its outstanding count is zeroed, their returns then wrap it, and the
@@ -55,6 +57,7 @@ in the run records.
        ``lnkN_rx_ready``, which voids the device's credits.
      - ``link_reset`` with requests in the input buffer, ``core_reset`` with
        credits held by the port model, both checking the count afterwards
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI
    * - DR4
      - Credit returns sent while our synchronized core reset is still active are
        lost, credits held before a core reset alone never come back, and a flit in
@@ -67,6 +70,7 @@ in the run records.
      - ``core_reset``, ``link_reset`` and ``ring_reset`` with an access in the
        first cycle after the reset ends (refused) and in the first cycle after the
        ready rises (taken), ``channel_credits``
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI
    * - DR5
      - Status counters kept in the ring domain see each event through a handshake
        of about 24 core cycles, so a burst of errors or drops is under-counted. A
@@ -76,6 +80,7 @@ in the run records.
        values cross. The partition's drop count reaches the core as a Gray count.
      - ``ecc`` with an injection burst compared with the counter read over the
        ring, ``ring_reset`` followed by a read of every status counter
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI
    * - DR6
      - R0 is bypassed and granted, R1 is written and its prefetch read is in the
        SEC-DED stage when R2 finds the queue and head buffer empty. R2 is bypassed
@@ -86,6 +91,7 @@ in the run records.
        issue.
      - ``order`` with a two-request flit, a one-cycle gap and a one-request flit
        on one port, the Murphi pipeline model
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI; the pipeline model passed when last run (``doc/models.rst``)
    * - DR7
      - With one flit per FIFO entry, 32 credits keep a port below 8 entries only
        for full flits. Eight ports waking together with sixteen two-request flits
@@ -97,6 +103,7 @@ in the run records.
        depth, at least 32 for every depth from 8 to 24.
      - ``workload`` with an eight-port wake-up burst of two-request flits after
        every port has banked 32 credits, checking that no request is lost
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI
    * - DR8
      - A two-entry head buffer refilled from registered state holds each slot for
        three cycles (read, SEC-DED, grant), so a single port settles near 667
@@ -105,6 +112,7 @@ in the run records.
      - Head buffers with reserved slots counted. Three entries were planned, and
        five since C3.
      - ``workload`` (``port_requests_per_kcycle``)
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI, at 1,000 requests per 1,000 core cycles
    * - DR9
      - 96 request bits, 8 check bits and 3 device bits make 107, not 104, so
        requests of two devices leave on the channels with nothing to tell them
@@ -114,6 +122,7 @@ in the run records.
        partition before the SEC-DED encoder.
      - the scoreboard's check of the device field of every issued request, in
        ``order`` and ``random``
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI
    * - DR10
      - The trunk to partitions 0 and 7 is 550 to 610 um, so the balanced latency
        is about 420 ps at best, and 420 + 150 ps with 5% OCV is about 599 ps, over
@@ -125,6 +134,7 @@ in the run records.
        100 ps at most. Offsets in the band are preferably early.
      - the project's own insertion and skew script on routed arrivals at SS, the
        skew schedule
+     - open: the script exists (``make flat-timing``), and its figures on the routed top are in the README
    * - DR11
      - A 1,000 um top fits partitions up to a depth of about 16. At depth 24 a
        partition is about 132 x 88 um and the row 1,126 um.
@@ -133,6 +143,7 @@ in the run records.
        derived from the partition as eight widths and seven channels of 10 um or
        less at about 4:1.
      - the floorplan check script in CI
+     - passes on the partition in CI; the top is checked by hand (``runs/top_place.rst``)
    * - C1
      - A credit released to a port while it flushes is discarded with the flush
        but stays counted as outstanding, so the count never returns to zero and
@@ -143,6 +154,7 @@ in the run records.
        the credit registers toward it have emptied, and the partition waits for
        ``credits_cleared`` before it leaves the flush.
      - ``link_reset`` with a long link reset, the Murphi message model
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI; the message model passed when last run
    * - C2
      - After six requests the lane turn stands at lane 2. A core reset alone sets
        the reader's turn to lane 0 while the writer stays at lane 2, so the next
@@ -150,6 +162,7 @@ in the run records.
      - high
      - Both sides set their lane turn to lane 0 in every flush.
      - ``core_reset`` with six requests, the reset, then one request
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI
    * - C3
      - The read path through SEC-DED leaves no time to steer the word to its
        device's head buffer in the same cycle. With a stage added, a slot is busy
@@ -159,6 +172,7 @@ in the run records.
      - A register after each bank's SEC-DED check and five-entry head buffers,
        four to cover the four busy cycles and one for a lost bank.
      - ``workload`` (``port_requests_per_kcycle``), the Murphi pipeline model
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI; the pipeline model passed when last run
    * - C4
      - After a core reset the credit manager runs on the default limits until
        the ring's settings arrive, so a port whose queue limit is 0 receives
@@ -167,6 +181,7 @@ in the run records.
      - No credit is released until the settings bundle has reached the core after
        its reset.
      - ``core_reset`` with ``LIMIT(3)`` set to a queue limit of 0
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI
    * - C5
      - Up to four requests of one flit can be dropped together. A Gray count
        stepping by four changes several bits at once, so the core side can sample
@@ -175,6 +190,7 @@ in the run records.
      - The link side accumulates drops in binary, and the Gray count follows it by
        one step per link cycle.
      - ``no_credit`` reading ``DROPS`` repeatedly
+     - passes: every named run passes in the partition's full sign-off run (``runs/port_signoff.rst``) and in CI
 
 The read path from the SRAM through SEC-DED was estimated at about 1.1 ns, which
 leaves about 150 ps, so SRAM clock pins are never scheduled late.
