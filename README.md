@@ -8,13 +8,13 @@ queues requests per device in sixteen SRAMs, issues up to two a cycle to the hom
 agent on two credited channels, releases request credits to the ports and holds a
 node of the register ring.
 
-![Partition after routing and fill](runs/img/port_final_r1.png)
+![Partition after routing and fill](runs/img/port_final_r2.png)
 
-The design is not signed off. RTL, bench, protocol models and constraints are
-complete. The partition is routed to GDS with its views. The top level
-synthesizes and places in the same flow, but only against stand-in partition
-views so far, and its placed timing is not yet meaningful (see below). No full
-`signoff` run has been made at either level.
+The design is not signed off. The partition is: its full `signoff` run gave
+SIGNOFF PASS (runs/port_signoff.rst). The top is placed on the partition's views
+with setup within about 5% of the period at SS, and its clock tree, routing and
+sign-off run are the next steps (runs/top_place.rst). RTL, bench, protocol models
+and constraints are complete, and the RTL is frozen (see below).
 
 ## Targets and results
 
@@ -22,26 +22,38 @@ views so far, and its placed timing is not yet meaningful (see below). No full
 |---|---|---|---|
 | requests from one port | 1,000 per 1,000 core cycles | 1,000 | bench, workload run |
 | requests issued | 2,000 per 1,000 core cycles | 2,000 | bench, workload run |
+| RTL lines and branches covered | 90% | 99.5% and 98.7% (top bench) | `signoff --only coverage` |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants` |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
-| partition size | 24,000 cells | 25,357 cells at depth 8 | runs/port_depth.rst |
-| partition outline | 3:2 at 58% | 103.3 x 68.9 um at 57.7% | runs/port_place.rst |
-| partition setup at SS, core_clk | met | +20.3 ps (flow, extracted) | runs/port_route.rst |
-| partition setup at SS, lnk_clk | met | +372.2 ps (flow, extracted) | runs/port_route.rst |
-| partition hold at FF | met | +8.9 ps core_clk, +5.4 ps lnk_clk | runs/port_route.rst |
-| lnk_clk insertion and skew | 350 ps, 80 ps | 174 ps, 49 ps at SS | runs/port_route.rst |
-| partition share of core_clk insertion | about 100 ps | 90 to 119 ps at SS | runs/port_route.rst |
-| hold buffers, partition | under 8% of cell area | 3.3% | runs/port_route.rst |
-| SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst |
-| partition routing | no overflow, no DRC | 0 overflow, 0 violations | runs/port_route.rst |
-| partition static IR drop | 0.5% (share of 2.5%) | 0.20% at 8.13 mW | `signoff --only layout`, runs/port_route.rst |
-| top size | 20,000 cells | about 53,700 cells | trial synthesis, not yet recorded in runs/ |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | runs/port_signoff.rst |
+| partition size | 24,000 cells | 27,065 cells at depth 8 | runs/port_depth.rst |
+| partition outline | 3:2 at 58% | 103.302 x 68.850 um core, 57.7% placed, 62.5% routed | runs/port_route.rst |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +23.2 ps, hold +6.9 ps | runs/port_signoff.rst |
+| lnk_clk insertion and skew | 350 ps, 80 ps | 173.9 ps, 47.8 ps at SS | runs/port_route.rst, second build |
+| partition share of core_clk insertion | about 100 ps | 90.9 to 131.0 ps at SS | runs/port_route.rst, second build |
+| hold buffers, partition | under 8% of cell area | 3.36% | runs/port_route.rst, second build |
+| SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst, second build |
+| partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst |
+| top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
+| top placed setup at SS | within about 5% of 1,250 ps | -64.1 ps core_clk, +833 ps link clocks | runs/top_place.rst, third run |
+| top size | 20,000 cells | about 53,700 synthesized, 73,500 placed with buffers (11,077 flops) | runs/top_place.rst |
 
-Not yet measured: `core_clk` insertion from the top's pin (590 ps) and skew on
-balanced sinks, the top's timing, hold buffers, SLVT share and IR drop, DRC and
-LVS by `signoff` at either level, and flat timing across the levels. The partition's
-figures above are the flow's own timing on parasitics extracted in the flow, not
-sign-off's.
+The partition's figures in the runs records are the flow's own timing on
+parasitics that the flow extracted, and its sign-off figures are `signoff`'s.
+
+Not yet measured: the top's clock tree (`core_clk` insertion from the top's pin
+against 590 ps, skew on balanced sinks), its routed timing, hold buffers, SLVT
+share and IR drop, DRC and LVS of the top, and flat timing across the levels.
+
+## RTL freeze
+
+The RTL is frozen. The partition's full sign-off run and the top's placement
+asked for no RTL change. From here on, an RTL change needs a reason from a
+report, a review or a failing test. The outlines at freeze are:
+
+| level | die | core |
+|---|---|---|
+| `cxl_rx_port` | 105.462 x 71.010 um | 103.302 x 68.850 um |
+| `cxl_rx` | 906.390 x 226.530 um | 903.798 x 224.370 um |
 
 ## Layout of the repository
 
@@ -60,19 +72,23 @@ sign-off's.
 
 ## Tools
 
-The build needs Yosys (with `read_slang`), OpenROAD, Verilator, KLayout and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, as installed on the build
-machine. Sign-off is the installed `signoff` command, which the project needs and
+The build needs Yosys (with `read_slang`), OpenROAD with OpenSTA, Verilator,
+Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, as installed on the build machine. Sign-off is the installed `signoff` command, which the project needs and
 does not contain. `make model` needs the Debian package `rumur`.
 
 ## Use
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make ci
+    make -j3 ci
 
-It runs the lock, design, bench and mutant checks of `signoff` at both levels, the
-partition through placement with its early sign-off, and the floorplan check.
+It runs the lock, design, bench, mutant and coverage checks of `signoff` at both
+levels, the partition through placement with its early sign-off and the
+floorplan check, the four-state reset simulation, and the tests that show the
+project's own checks failing on bad inputs. It took 9 minutes on the build
+machine.
+
 The flow is driven by make, one level at a time, with a saved database after
 each stage. A stage is rebuilt only when the content of its inputs changes.
 
@@ -80,9 +96,14 @@ each stage. A stage is rebuilt only when the content of its inputs changes.
 |---|---|
 | `make place LEVEL=cxl_rx_port` | synthesis, scan swap, floorplan and placement |
 | `make finish LEVEL=cxl_rx_port` | clock tree, routing, fill and GDS |
-| `make views LEVEL=cxl_rx_port` | LEF, netlist and one Liberty model a corner for the top |
-| `make scan-check LEVEL=cxl_rx_port` | shifts a pattern through every chain of the final netlist |
-| `make place LEVEL=cxl_rx` | the top to placement, on the partition's views |
+| `make views LEVEL=cxl_rx_port` | LEF, GDS, netlist and one Liberty model a corner for the top |
+| `make views LEVEL=cxl_rx` | the top to GDS and views, on the partition's views |
+| `make scan-check LEVEL=...` | shifts a pattern through every chain of the final netlist, the partitions' included at the top |
+| `make check-targets LEVEL=...` | hold-buffer and SLVT shares, layers, utilization and the partition's link clock tree on the routed database |
+| `make -j2 flat-timing` | both levels timed flat in OpenSTA, both modes at SS and FF, with `core_clk` insertion through the partitions |
+| `make xcheck` | the four-state simulation: no control output unknown after reset |
+| `make signoff` | every level to GDS, the `signoff` command at each, and the project's own checks (hours; outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-Build outputs go to `build/`, which may be a link to a cache folder.
+Each own check has a `test-` target that feeds it a bad input and requires it
+to fail. Build outputs go to `build/`, which may be a link to a cache folder.
