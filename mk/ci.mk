@@ -2,15 +2,16 @@
 # Everything here runs on each landing: the locked limits, the design
 # descriptions, the bench with its mutants and coverage at both levels, the
 # partition through placement with its early sign-off and floorplan check,
-# the four-state reset simulation, and the tests of the project's own
-# checks. The sign-off runs and the flow go side by side (make -j3 ci).
+# the top's early sign-off on its synthesized netlist, the four-state reset
+# simulation, and the tests of the project's own checks. The sign-off runs
+# and the flows go side by side (make -j3 ci).
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow check-floorplan test-checks
+.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-flow-top check-floorplan test-checks
 
-ci: ci-function ci-flow test-checks xcheck test-xcheck
+ci: ci-function ci-flow ci-flow-top test-checks xcheck test-xcheck
 
 ci-function: ci-function-top ci-function-partition
 
@@ -24,6 +25,12 @@ ci-flow:
 	$(MAKE) place LEVEL=cxl_rx_port THREADS=8
 	$(MAKE) check-floorplan LEVEL=cxl_rx_port
 	$(SIGNOFF) run signoff/cxl_rx_port.toml --early build/cxl_rx_port/3_place.odb --out $(CI_OUT)/ci_cxl_rx_port_early
+
+# CI does not place the top, so its constraints are held on its synthesized
+# netlist, with the partition as a black box.
+ci-flow-top:
+	env -u BUILD $(MAKE) synth LEVEL=cxl_rx
+	$(SIGNOFF) run signoff/cxl_rx.toml --early build/cxl_rx/1_synth.v --out $(CI_OUT)/ci_cxl_rx_early
 
 check-floorplan:
 	LEVEL=$(LEVEL) SETUP=flow/$(LEVEL)/setup.tcl FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/3_place.odb \

@@ -11,8 +11,8 @@ set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
     set pin [$inst findITerm clk]
+    lappend sram_clock_pins [list $pin [$pin getNet]]
     $pin disconnect
-    lappend sram_clock_pins $pin
   }
 }
 
@@ -22,16 +22,16 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 
-# Each SRAM takes the nearest leaf of the tree whose path from the root
-# passes no clock gate.
-proc ungated_leaf {net} {
+# Each SRAM takes the nearest leaf of its own clock's tree that clocks
+# flops and whose path from the root passes no clock gate.
+proc clock_root {net} {
   while {1} {
     set driver [$net getFirstDriverInst]
     if {$driver eq "NULL"} {
-      return [expr {[llength [$net getBTerms]] > 0}]
+      return [expr {[llength [$net getBTerms]] > 0 ? $net : "NULL"}]
     }
     if {![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
+      return "NULL"
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -49,18 +49,24 @@ foreach inst [$block getInsts] {
   }
   set registers 0
   foreach sink [$net getITerms] {
-    if {[[$sink getMTerm] getName] eq "CLK" && [[[$sink getInst] getMaster] isSequential]} {
+    set master [[$sink getInst] getMaster]
+    if {[[$sink getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
       incr registers
     }
   }
-  if {$registers && [ungated_leaf $net]} {
-    lappend leaves [list $net {*}[$inst getLocation]]
+  set root [clock_root $net]
+  if {$registers && $root ne "NULL"} {
+    lappend leaves [list $net {*}[$inst getLocation] $root]
   }
 }
-foreach pin $sram_clock_pins {
+foreach entry $sram_clock_pins {
+  lassign $entry pin clock_net
   lassign [[$pin getInst] getLocation] x y
   set best ""
   foreach leaf $leaves {
+    if {[lindex $leaf 3] ne $clock_net} {
+      continue
+    }
     set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best [lindex $leaf 0]
@@ -68,7 +74,7 @@ foreach pin $sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 50 "no ungated register leaf for [[$pin getInst] getName]"
+    utl::error FLW 50 "no ungated register leaf of [$clock_net getName] for [[$pin getInst] getName]"
   }
   $pin connect $best
   utl::info FLW 51 "[[$pin getInst] getName] clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away"
