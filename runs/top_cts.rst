@@ -85,9 +85,9 @@ Hold at FF before repair, by endpoint:
      - about 20
      - about 60
 
-On the second placement, whose chains ran through clock-gate groups in turn,
-the scan inputs had 2,062 violations; keeping each group together took them to
-126.
+On the second placement, whose chains ran by location alone, the scan inputs
+had 2,062 violations at FF with a tree built the same way. Keeping each
+clock-gate group together on a chain took them to 126.
 
 The link inputs dominate. Each partition's model asks 53.3 ps of hold at its
 link pins at FF, the partition's own ``lnk_clk`` insertion less its input path,
