@@ -62,3 +62,57 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0
      - 4,422
+   * - `port-route-2 <port_route.rst>`_
+     - cxl_rx_port
+     - second build: detailed route, fill, GDS, views
+     - +23.3 / +424.1
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 4,419
+   * - `port-signoff-1 <port_signoff.rst>`_
+     - cxl_rx_port
+     - full sign-off of port-route-2: SIGNOFF PASS
+     - +23.2 (worst)
+     - 0
+     - +6.9 (worst)
+     - 0
+     - 0 router violations
+     - 4,418
+   * - `top-place-1 <top_place.rst>`_
+     - cxl_rx
+     - detailed placement
+     - -668.2 / -1,136.7, both from scan_en
+     - -1,002,441.7
+     - +12.1
+     - not routed
+     - not routed
+     - 81,162 with partitions
+   * - `top-place-2 <top_place.rst>`_
+     - cxl_rx
+     - detailed placement; global route in a session of its own
+     - -96.4 / +817.7
+     - -1,442.1
+     - +12.0
+     - 0 at global route
+     - not routed
+     - 81,158 with partitions
+   * - `top-place-3 <top_place.rst>`_
+     - cxl_rx
+     - detailed placement
+     - -64.1 / +833.1
+     - -500.1
+     - +12.2
+     - not routed
+     - not routed
+     - 81,185 with partitions
+   * - `top-cts-1 <top_cts.rst>`_
+     - cxl_rx
+     - clock tree; stopped in detailed placement after hold repair
+     - +11.0 after repair
+     - 0
+     - -96.9 (FF) before repair
+     - not routed
+     - not routed
+     - 2.4% more in 26,945 hold buffers
