@@ -12,8 +12,10 @@ node of the register ring.
 
 The design is not signed off. The partition is: its full `signoff` run gave
 SIGNOFF PASS (runs/port_signoff.rst). The top is placed on the partition's views
-with setup within about 5% of the period at SS, and its clock tree, routing and
-sign-off run are the next steps (runs/top_place.rst). RTL, bench, protocol models
+with setup within about 5% of the period at SS (runs/top_place.rst), but its
+clock tree stage stopped when 26,945 hold buffers, most of them on the
+partitions' link inputs, could not all be placed (runs/top_cts.rst). The top is
+not routed, and no full `signoff` run of it exists. RTL, bench, protocol models
 and constraints are complete, and the RTL is frozen (see below).
 
 ## Targets and results
@@ -35,14 +37,18 @@ and constraints are complete, and the RTL is frozen (see below).
 | partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst |
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -64.1 ps core_clk, +833 ps link clocks | runs/top_place.rst, third run |
+| top core_clk insertion | 590 ps, 440 ps balanced | 339.3 to 627.9 ps at SS, before repair | runs/top_cts.rst |
 | top size | 20,000 cells | about 53,700 synthesized, 73,500 placed with buffers (11,077 flops) | runs/top_place.rst |
 
 The partition's figures in the runs records are the flow's own timing on
 parasitics that the flow extracted, and its sign-off figures are `signoff`'s.
 
-Not yet measured: the top's clock tree (`core_clk` insertion from the top's pin
-against 590 ps, skew on balanced sinks), its routed timing, hold buffers, SLVT
-share and IR drop, DRC and LVS of the top, and flat timing across the levels.
+Measured on the top's clock tree before repair (runs/top_cts.rst), and not
+yet met: `core_clk` reached 627.9 ps at SS at an SRAM clock pin, against the
+590 ps cap, and 4,210 link inputs missed hold at FF by up to 56.4 ps. Not yet
+measured: the top's routed timing, hold-buffer and SLVT shares, IR drop, DRC
+and LVS, and flat timing across the levels. The scripts for flat timing and
+the target checks ran only on development inputs so far.
 
 ## RTL freeze
 
