@@ -103,11 +103,22 @@ registers only through the model, and counts from the ideal edge. About four
 hold buffers for each of the 4,360 link inputs must then fit in the eight rows
 under the partitions, and they do not.
 
+A trial in a scratch copy of the repository timed the partition's link
+inputs against its clock pin (``set_input_delay -clock lnk_clk``, no reference
+register) and ran its flow through the clock tree (``make cts
+LEVEL=cxl_rx_port THREADS=4``). Setup held (+12.2 ps ``core_clk``, +372.0 ps
+``lnk_clk``), but hold repair at FF added 6,112 buffers, 445.6 um2 or 9.45% of
+the cell area, against the partition's 8%, and utilization rose to 66.7%. That
+change alone does not fit the partition's budget.
+
 Next
 ----
 
-- Time the partition's link inputs against its clock pin, so that the
-  partition's own flow delays them inside, and write its views again.
+- Move the link inputs' hold out of the top's eight rows: time the
+  partition's link inputs against its clock pin with the kit's hold cells in
+  its repair, or lower the partition's ``lnk_clk`` insertion at its flit
+  registers, or widen the rows under the partitions. The trial above bounds
+  the first.
 - Give each SRAM clock pin a clock buffer of its own beside the pin.
 - Build the ``core_clk`` trunk to the partitions with fewer levels, so that
   the free registers need no chain of delay buffers; the plan's balanced
