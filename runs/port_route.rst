@@ -120,3 +120,17 @@ own timing.
 
 .. image:: img/port_final_r2.png
    :width: 600
+
+Rebuild check
+-------------
+
+After the last changes to the shared flow, which give the partition no new
+setting, the partition was built again from the committed files in a folder of
+its own (``make views LEVEL=cxl_rx_port THREADS=8 BUILD=...``). Synthesis, the
+floorplan database and the scan chains came out byte for byte the same, and
+the clock tree stage's report was the same in every figure. In placement six
+cells took the other mirror orientation, and the final figures moved by up to
+1.4 ps: setup +22.7 ps on ``core_clk`` and +418.7 ps on ``lnk_clk`` at SS, hold
++6.9 and +5.2 ps at FF, 2,039 hold buffers (3.36%). The signed-off database is
+the second build's; a rebuild by ``make`` is this close to it but not the same,
+and needs a sign-off run of its own.
