@@ -109,7 +109,9 @@ register) and ran its flow through the clock tree (``make cts
 LEVEL=cxl_rx_port THREADS=4``). Setup held (+12.2 ps ``core_clk``, +372.0 ps
 ``lnk_clk``), but hold repair at FF added 6,112 buffers, 445.6 um2 or 9.45% of
 the cell area, against the partition's 8%, and utilization rose to 66.7%. That
-change alone does not fit the partition's budget.
+change alone does not fit the partition's budget. A second trial that also
+offered the kit's hold cells to hold repair (``hold_buffer_cells``, as the top
+does) gave the same figures to the cell, so the repair took none of them.
 
 Next
 ----

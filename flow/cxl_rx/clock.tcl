@@ -28,10 +28,10 @@ set clock_cluster_diameter 60
 set clock_tree_options {-macro_clustering_size 2 -macro_clustering_max_diameter 30 -distance_between_buffers 100}
 
 # TIMING REPAIR
-# Hold repair may also use the kit's hold buffers, which the platform bars
-# with every other *xp* cell. Gated and free branches of the tree reach the
-# band up to about 90 ps apart at FF, so thousands of scan and register
-# paths need more delay than small buffers give.
+# Hold repair is offered the kit's hold buffers, which the platform bars
+# with every other *xp* cell, as thousands of paths need more delay than
+# small buffers give. In a trial on the partition it picked none of them,
+# so the offer may come too late for the resizer.
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
