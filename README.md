@@ -91,8 +91,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff` at both
 levels, the partition through placement with its early sign-off and the
-floorplan check, the top's synthesis with its early sign-off, the four-state reset simulation, and the tests that show the
-project's own checks failing on bad inputs. Three runs from a clean clone
+floorplan check, the top's synthesis with its early sign-off, the four-state
+reset simulation, and the tests that show the project's own checks failing on
+bad inputs. Three runs from a clean clone
 took 9 to 16 minutes on the build machine, the longest while other runs
 shared it.
 
