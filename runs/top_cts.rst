@@ -111,7 +111,9 @@ LEVEL=cxl_rx_port THREADS=4``). Setup held (+12.2 ps ``core_clk``, +372.0 ps
 the cell area, against the partition's 8%, and utilization rose to 66.7%. That
 change alone does not fit the partition's budget. A second trial that also
 offered the kit's hold cells to hold repair (``hold_buffer_cells``, as the top
-does) gave the same figures to the cell, so the repair took none of them.
+does) gave the same figures to the cell, so the repair took none of them. A
+third, which offered them from the start of the clock tree stage, before the
+resizer's first use, also placed no hold cell and gave the same figures.
 
 Next
 ----
