@@ -1,3 +1,4 @@
+import fnmatch
 import sys
 
 import pya
@@ -31,9 +32,15 @@ streamed = pya.Layout()
 streamed.dbu = layout.dbu
 streamed.create_cell(design).copy_tree(top)
 
+# A macro that the kit ships as an abstract only, named in empty, stays an
+# empty cell; any other empty cell is an error.
+allowed_empty = [pattern for pattern in empty.split(",") if pattern]
 errors = 0
 for cell in streamed.each_cell():
     if cell.name != design and cell.is_empty():
+        if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in allowed_empty):
+            print(f"stream_gds: cell {cell.name} has no layout, as its kit ships none")
+            continue
         print(f"stream_gds: cell {cell.name} has no layout")
         errors += 1
     if cell.name != design and cell.parent_cells() == 0:

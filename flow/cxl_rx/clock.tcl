@@ -32,6 +32,17 @@ set clock_tree_options {-macro_clustering_size 2 -macro_clustering_max_diameter 
 # with every other *xp* cell, as thousands of paths need more delay than
 # small buffers give. In a trial on the partition it picked none of them,
 # so the offer may come too late for the resizer.
+#
+# The link inputs go straight to the partitions' link pins. Their budgets
+# count from the mean clock arrival at the registers that take them, which
+# sit inside the partitions behind their link clock trees. The top's timer
+# sees those registers only through the partitions' models, finds no
+# register of a link clock, and counts from the ideal edge, so that every
+# link input seems to miss hold by about the partition's link insertion.
+# Repair of that alone took 26,945 hold buffers. The flow leaves these
+# inputs' hold to the flat timing of both levels, which counts from the
+# registers.
+set hold_released_inputs {lnk*_flit_valid lnk*_flit[*]}
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}

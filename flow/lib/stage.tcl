@@ -50,10 +50,17 @@ proc read_constraints {mode {file ""}} {
 # repair. Its own setup paths are then left out: every mode of sign-off holds
 # the enable constant, and the tester gives it cycles to settle between shift
 # and capture, so a late enable is no reason to resize logic.
+#
+# A level may list, in hold_released_inputs, input ports whose hold its
+# timer can't judge, with its reason. The flow then adds no hold buffers on
+# them, and another check must time their hold.
 proc read_flow_constraints {} {
   read_constraints func
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  if {[info exists ::hold_released_inputs]} {
+    set_false_path -hold -from [get_ports $::hold_released_inputs]
+  }
 }
 
 # Once ::clock_tree_built is set, the constraints measure port budgets from

@@ -22,8 +22,16 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 
-# Each SRAM takes the nearest leaf of its own clock's tree that clocks
-# flops and whose path from the root passes no clock gate.
+# Each SRAM gets a clock buffer of its own beside its clock pin. It is fed
+# from the same net as the nearest leaf buffer of the SRAM's own clock that
+# clocks flops and whose path from the root passes no clock gate, so the
+# SRAM is clocked about as that leaf's registers are. Hung straight on a
+# leaf, with up to 53 um of wire to its 25 fF pin, an SRAM of the top came
+# at 628 ps at SS, against 546 ps at the latest register. Buffers swapped
+# on one built tree gave the farthest SRAM 593 ps with a BUFx4 at the pin,
+# 576 ps with a BUFx8, 573 ps with a BUFx12, and 623 ps with a BUFx12
+# beside the leaf buffer, driving the long wire.
+set sram_clock_buffer [kit_cell BUFx12]
 proc clock_root {net} {
   while {1} {
     set driver [$net getFirstDriverInst]
@@ -56,12 +64,16 @@ foreach inst [$block getInsts] {
   }
   set root [clock_root $net]
   if {$registers && $root ne "NULL"} {
-    lappend leaves [list $net {*}[$inst getLocation] $root]
+    lappend leaves [list $inst {*}[$inst getLocation] $root]
   }
 }
+set master [[ord::get_db] findMaster $sram_clock_buffer]
+set number 0
 foreach entry $sram_clock_pins {
   lassign $entry pin clock_net
-  lassign [[$pin getInst] getLocation] x y
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach leaf $leaves {
     if {[lindex $leaf 3] ne $clock_net} {
@@ -76,9 +88,18 @@ foreach entry $sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 50 "no ungated register leaf of [$clock_net getName] for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  utl::info FLW 51 "[[$pin getInst] getName] clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away"
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_[incr number]]
+  set net [odb::dbNet_create $block sram_clock_$number]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 51 "[[$pin getInst] getName] clocked by [$buffer getName] from [$feed getName], ahead of [$best getName] [ord::dbu_to_microns $best_distance] um away"
 }
+global_connect
 estimate_parasitics -placement
 detailed_placement
 

@@ -21,7 +21,8 @@ write_def $build/6_final.def
 
 # GDS
 # Cells stay instances of the kit's layouts, and a level's macros of their
-# own GDS.
+# own GDS. The kit ships its fakeram SRAMs as abstracts with no layout, so
+# their cells stay empty.
 set lef_files [kit_lef_files]
 set gds_files [lmap tag $kit_vt_tags {set tag $kit_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds}]
 if {[info exists macro_lef_files]} {
@@ -30,6 +31,7 @@ if {[info exists macro_lef_files]} {
 }
 exec klayout -b -r scripts/stream_gds.py -rd tech=$kit_dir/KLayout/asap7.lyt -rd design=$design \
   -rd def=$build/6_final.def -rd lefs=[join $lef_files ,] -rd gds=[join $gds_files ,] \
+  -rd empty=fakeram_* \
   -rd out=$build/6_final.gds.part >@ stdout
 file rename -force $build/6_final.gds.part $build/6_final.gds
 
