@@ -116,3 +116,12 @@ estimated from placement. Area is the standard-cell area without taps.
      - not routed
      - not routed
      - 2.4% more in 26,945 hold buffers
+   * - `top-cts-2 <top_cts.rst>`_
+     - cxl_rx
+     - clock tree, repaired; link inputs left to flat timing for hold
+     - +12.9 / +672.0
+     - 0
+     - +7.3 (FF)
+     - not routed
+     - not routed
+     - 81,587 with partitions, 2,208 hold buffers

@@ -1,13 +1,15 @@
 Top clock tree
 ==============
 
-The clock tree stage of the top ran in the make flow (``make views
-LEVEL=cxl_rx THREADS=8``) on the third placement and stopped in its final
-detailed placement. Sessions of our own on the same placement measured the tree
-before repair. Nothing of the top is routed yet.
+The clock tree stage of the top ran twice in the make flow. The first run
+(top-cts-1, on the third placement) stopped in its final detailed placement.
+The second (top-cts-2, ``make route LEVEL=cxl_rx THREADS=8`` at commit
+221d2f9, on a placement that make rebuilt with the same figures as the third)
+met setup and hold at the flow's corners. Sessions of our own measured the
+tree before repair and tried the changes in between.
 
-Flow run
---------
+First run
+---------
 
 The tree builder put the partitions' clock pins and the 28 clock gates on one
 macro tree and the 3,349 free registers on another, and balanced them with
@@ -115,16 +117,99 @@ does) gave the same figures to the cell, so the repair took none of them. A
 third, which offered them from the start of the clock tree stage, before the
 resizer's first use, also placed no hold cell and gave the same figures.
 
-Next
-----
+Diagnosis
+---------
 
-- Move the link inputs' hold out of the top's eight rows: time the
-  partition's link inputs against its clock pin with the kit's hold cells in
-  its repair, or lower the partition's ``lnk_clk`` insertion at its flit
-  registers, or widen the rows under the partitions. The trial above bounds
-  the first.
-- Give each SRAM clock pin a clock buffer of its own beside the pin.
-- Build the ``core_clk`` trunk to the partitions with fewer levels, so that
-  the free registers need no chain of delay buffers; the plan's balanced
-  latency of 440 ps leaves about 340 ps to a partition's pin at SS, against
-  339.3 ps measured at the nearest one.
+The link inputs' hold misses at the top are not misses of the design. Each
+``lnkN_flit`` input goes from its pin straight to a partition's link pin. The
+specification's budget counts its minimum delay of 0 ps from the mean clock
+arrival at the registers that take it, and those registers sit inside the
+partition, behind its ``lnk_clk`` tree. The partition's own sign-off times
+the inputs so, and passes. At the top the timer sees those registers only
+through the partition's model, and ``at_mean_arrival`` in ``signoff``'s
+``sdc.tcl`` leaves hardened blocks out of the mean, so it finds no register
+of a link clock and counts the budget from the ideal edge. The inputs then
+seem to arrive at once, while the model asks for 53.3 ps of hold at the pin.
+
+The flow now leaves these inputs out of hold repair at the top
+(``hold_released_inputs`` in ``flow/cxl_rx/clock.tcl``), and flat timing of
+both levels, which finds the registers, times their hold. ``signoff`` run on
+the top still reports them, and ``signoff/pending`` lists that item with a
+reason that starts with ``tool:``.
+
+Trial
+-----
+
+A copy of the clock tree stage with the link inputs released and a BUFx4 at
+each SRAM clock pin (fed beside the nearest register leaf) ran in a scratch
+folder on the third placement, at six threads. Setup repair took
+``core_clk`` from -76.6 ps to +12.9 ps, and hold repair at FF added 2,177
+buffers, 0.2% of the area with the partitions. Detailed placement then
+passed. The latest ``core_clk`` sink at SS was an SRAM clock pin at 592.1 ps,
+against 546.3 ps at the latest register.
+
+Swapping the SRAM buffers in a session on a built tree gave these latest
+SRAM arrivals at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock buffer
+     - latest SRAM arrival
+   * - BUFx12 beside the leaf buffer, driving the wire to the SRAM
+     - 623.1 ps (187.6 ps slew at the pin)
+   * - BUFx4 at the pin
+     - 593.3 ps
+   * - BUFx8 at the pin
+     - 576.3 ps
+   * - BUFx12 at the pin
+     - 573.2 ps
+
+The flow takes a BUFx12 at the pin.
+
+Second run
+----------
+
+.. image:: img/top_cts_r2.png
+   :width: 600
+
+The tree builder built trees of the same sizes as in the first run, with 55
+delay buffers. Each SRAM's buffer is fed 9 to 102 um from its pin, as the
+nearest ungated register leaf of banks 5 to 7 stands 80 to 102 um away::
+
+    [INFO FLW-0051] u_queues/g_bank\[7\].u_bank/u_sram_high/u_ram clocked by
+      sram_clock_buffer_15 from clknet_4_11__leaf_core_clk_regs, ahead of
+      clkbuf_leaf_37_core_clk_regs 101.774 um away
+    [INFO RSZ-0094] Found 215 endpoints with setup violations.
+    [INFO RSZ-0046] Found 1093 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2208 hold buffers.
+
+From the stage's report (``build/cxl_rx/reports/4_cts_summary.txt``),
+estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup SS
+     - hold SS
+     - hold FF
+   * - ``core_clk``
+     - +12.9 ps
+     - +12.5 ps
+     - +7.3 ps
+   * - ``lnk0_clk`` to ``lnk7_clk``
+     - +672.0 ps or more
+     - +46.7 ps or more
+     - +11.2 ps or more
+   * - ``ring_clk``
+     - +3,282.4 ps
+     - +33.9 ps
+     - +8.8 ps
+
+``core_clk`` insertion at the top's sinks is 337.3 ps (a partition's pin) to
+571.8 ps at SS, and 235.7 to 363.2 ps at FF. A partition adds 91 to 131 ps
+inside at SS. Hold buffers are 2,208 (161.0 um2, 0.20% of the cell area with
+the partitions). The stage has 76,460 cells and 40.5% utilization. The
+free registers still wait behind twelve delay buffers, which match them to
+the partitions' flops; a shorter trunk to the partitions was not tried.

@@ -8,8 +8,8 @@ set reports $build/reports
 foreach {layer adjustment} $global_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -variable global_route_log {global_route -verbose -congestion_iterations 50 \
-  -congestion_report_file $reports/5_global_route_congestion.rpt}
+tee -variable global_route_log [list global_route -verbose -congestion_iterations 50 \
+  -congestion_report_file $reports/5_global_route_congestion.rpt]
 estimate_parasitics -global_routing
 read_flow_constraints
 
@@ -20,8 +20,8 @@ repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
-tee -variable incremental_route_log {global_route -end_incremental -verbose \
-  -congestion_report_file $reports/5_global_route_congestion.rpt}
+tee -variable incremental_route_log [list global_route -end_incremental -verbose \
+  -congestion_report_file $reports/5_global_route_congestion.rpt]
 write_guides $build/5_route.guide
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 3 -format end > $reports/5_global_route_setup.txt
