@@ -125,3 +125,12 @@ estimated from placement. Area is the standard-cell area without taps.
      - not routed
      - not routed
      - 81,587 with partitions, 2,208 hold buffers
+   * - `top-route-1 <top_route.rst>`_
+     - cxl_rx
+     - global route and repair; stopped at the incremental global route (ODB-0269)
+     - +10.7 after repair at global route
+     - 0
+     - +10.0 (FF) after repair
+     - 0
+     - not routed
+     - 288 buffers and 483 hold buffers more

@@ -1,0 +1,53 @@
+Top routing
+===========
+
+The routing stage of the top (``flow/stages/route.tcl``) ran in the make
+flow on the second clock tree (top-cts-2), at eight threads.
+
+First run
+---------
+
+Global routing, with the layer adjustments of ``flow/cxl_rx/setup.tcl``,
+took 20 minutes and ended with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1818959        375428           20.64%             0 /  0 /  0
+    M3             3051237        557162           18.26%             0 /  0 /  0
+    M4             3172530        556677           17.55%             0 /  0 /  0
+    M5             3904629        420385           10.77%             0 /  0 /  0
+    M6             2692151        360137           13.38%             0 /  0 /  0
+    M7             2423560         69953            2.89%             0 /  0 /  0
+    Total         17063066       2339742           13.71%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1529939 um
+
+Repair on the global route's parasitics then buffered 167 long nets (288
+buffers), took setup at SS from 214 failing endpoints to +10.7 ps, the
+flow's margin, and added 483 hold buffers. The incremental global route
+after detailed placement stopped::
+
+    [ERROR ODB-0269] Unable to open $reports/5_global_route_congestion.rpt to write markers
+
+The stage passed the report's path to ``global_route`` inside braces, so the
+variable was never read. The first global route of the top had written no
+markers, nor had any route of the partition, so the fault had not shown. The
+path is now built with ``list``.
+
+Second run
+----------
+
+The second run repeated the first to the figure up to the incremental global
+route: the same wirelength, buffers, setup and hold repairs. Global routing
+took 26 minutes, as it now writes its congestion markers. After the repairs
+the incremental route also ended with no overflow (13.94% usage, M2 the
+fullest at 20.60%), and passed four congestion markers of one track each,
+all over the head buffers south of the SRAM row::
+
+    violation type: Horizontal congestion
+        comment: capacity:14 usage:15 overflow:1
+        bbox = (432.0600, 120.8400) - (432.6300, 121.4100) on Layer -
+
+The hold report on the parasitics of that route
+(``build/cxl_rx/reports/5_global_route_hold.txt``) shows misses that the
+hold repair just before it had cleared, down to -48.2 ps at a partition's
+scan input and -47.4 ps at head-buffer registers. Their cause was not
+traced; the incremental route rerouted 29,664 nets.

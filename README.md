@@ -11,12 +11,13 @@ node of the register ring.
 ![Partition after routing and fill](runs/img/port_final_r2.png)
 
 The design is not signed off. The partition is: its full `signoff` run gave
-SIGNOFF PASS (runs/port_signoff.rst). The top is placed on the partition's views
-with setup within about 5% of the period at SS (runs/top_place.rst), but its
-clock tree stage stopped when 26,945 hold buffers, most of them on the
-partitions' link inputs, could not all be placed (runs/top_cts.rst). The top is
-not routed, and no full `signoff` run of it exists. RTL, bench, protocol models
-and constraints are complete, and the RTL is frozen (see below).
+SIGNOFF PASS (runs/port_signoff.rst). The top's clock tree stage meets setup
+(+12.9 ps at SS) and hold at SS and FF with 2,208 hold buffers
+(runs/top_cts.rst). Its global route has no overflow, but its routing is not
+finished: the first routing run stopped on a fault of the flow, now mended
+(runs/top_route.rst). No full `signoff` run of the top exists, and flat
+timing has not run on the routed levels. RTL, bench, protocol models and
+constraints are complete, and the RTL is frozen (see below).
 
 ## Targets and results
 
@@ -37,18 +38,29 @@ and constraints are complete, and the RTL is frozen (see below).
 | partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst |
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -64.1 ps core_clk, +833 ps link clocks | runs/top_place.rst, third run |
-| top core_clk insertion | 590 ps, 440 ps balanced | 339.3 to 627.9 ps at SS, before repair | runs/top_cts.rst |
+| top after clock tree | setup at SS, hold at SS and FF | +12.9 ps setup, +7.3 ps hold at FF, estimated from placement | runs/top_cts.rst, second run |
+| top core_clk insertion | 590 ps, 440 ps balanced | 337.3 ps (a partition's pin) to 571.8 ps at the top's sinks at SS; a partition adds 91 to 131 ps | runs/top_cts.rst, second run |
+| hold buffers, top | under 10% of cell area | 2,208 after the tree, 0.20% of the cell area with the partitions; 483 more at global route | runs/top_cts.rst, runs/top_route.rst |
 | top size | 20,000 cells | about 53,700 synthesized, 73,500 placed with buffers (11,077 flops) | runs/top_place.rst |
 
 The partition's figures in the runs records are the flow's own timing on
 parasitics that the flow extracted, and its sign-off figures are `signoff`'s.
 
-Measured on the top's clock tree before repair (runs/top_cts.rst), and not
-yet met: `core_clk` reached 627.9 ps at SS at an SRAM clock pin, against the
-590 ps cap, and 4,210 link inputs missed hold at FF by up to 56.4 ps. Not yet
-measured: the top's routed timing, hold-buffer and SLVT shares, IR drop, DRC
-and LVS, and flat timing across the levels. The scripts for flat timing and
-the target checks ran only on development inputs so far.
+The top's link inputs go straight to the partitions' link pins. `signoff`
+counts a port budget from the mean clock arrival at the registers, but leaves
+hardened blocks out of that mean, so at the top it counts the link inputs
+from the ideal edge, while the partitions' models ask for about 53 ps of hold
+at those pins at FF. The specification's budget counts from the registers
+inside the partitions. The flow therefore leaves these inputs out of hold
+repair at the top, `signoff/pending` lists the item with a reason that starts
+with `tool:`, and the project's flat timing of both levels (`make -j2
+flat-timing`), which finds the registers, stands in for it. Its run on the
+routed levels is still to come.
+
+Not yet measured: the top's routed timing, SLVT share, IR drop, DRC and LVS,
+`core_clk` insertion and skew through the partitions, and flat timing across
+the levels. The scripts for flat timing and the target checks ran only on
+development inputs so far.
 
 ## RTL freeze
 
