@@ -134,3 +134,12 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - not routed
      - 288 buffers and 483 hold buffers more
+   * - `top-route-2 <top_route.rst>`_
+     - cxl_rx
+     - as top-route-1, then detailed routing; not ended when recorded
+     - +10.7 after repair at global route
+     - 0
+     - -48.2 at the incremental global route
+     - 0
+     - 23,366 after the first pass
+     - as top-route-1

@@ -51,3 +51,12 @@ The hold report on the parasitics of that route
 hold repair just before it had cleared, down to -48.2 ps at a partition's
 scan input and -47.4 ps at head-buffer registers. Their cause was not
 traced; the incremental route rerouted 29,664 nets.
+
+Detailed routing of the second run had not ended when this record was
+written. Its first pass took about 55 minutes at 8 threads and 34 GB, and
+left 23,366 violations, against 8,286 after the partition's first pass::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 15396 violations.
+    [INFO DRT-0199]   Number of violations = 23366.
+    [INFO DRT-0195] Start 1st optimization iteration.
