@@ -35,7 +35,7 @@ SDC = constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
 STAMP = $(PYTHON) scripts/stamp.py
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log
 
-.PHONY: all synth floorplan place cts route finish views model clean FORCE
+.PHONY: all synth floorplan place cts groute route finish views model clean FORCE
 .DELETE_ON_ERROR:
 
 # BUILD is dropped from the environment so that each level gets its own.
@@ -46,6 +46,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+groute: $(BUILD)/5_1_groute.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(LEVEL)_FF.lib
@@ -86,8 +87,17 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
 	$(RUN_OPENROAD) $(BUILD)/logs/4_cts.log flow/stages/cts.tcl
 
 # ROUTING
+# Global routing and its repairs are saved before detailed routing, so
+# that detailed routing can start again from them.
+$(BUILD)/stamps/groute: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/stages/groute.tcl $(FLOW_LIB) $(SETUP) $(SDC) \
+	  --set THREADS=$(THREADS)
+
+$(BUILD)/5_1_groute.odb: $(BUILD)/stamps/groute
+	$(RUN_OPENROAD) $(BUILD)/logs/5_1_groute.log flow/stages/groute.tcl
+
 # Detailed routing depends on the thread count, which is part of the stamp.
-$(BUILD)/stamps/route: $(BUILD)/4_cts.odb FORCE
+$(BUILD)/stamps/route: $(BUILD)/5_1_groute.odb FORCE
 	@$(STAMP) $@ $< flow/stages/route.tcl scripts/layout_image.py $(FLOW_LIB) $(SETUP) $(SDC) \
 	  --set THREADS=$(THREADS)
 

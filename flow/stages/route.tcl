@@ -1,31 +1,22 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
-open_stage 4_cts {SS FF}
+open_stage 5_1_groute {SS FF}
 set_dont_use $kit_dont_use
 set reports $build/reports
 
-# GLOBAL ROUTE
-foreach {layer adjustment} $global_route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+# The guides are kept in the global route's database. A database without
+# them gets them from the guide file.
+set block [ord::get_db_block]
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    set guided 1
+    break
+  }
 }
-tee -variable global_route_log [list global_route -verbose -congestion_iterations 50 \
-  -congestion_report_file $reports/5_global_route_congestion.rpt]
-estimate_parasitics -global_routing
-read_flow_constraints
-
-# REPAIR AFTER GLOBAL ROUTE
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-tee -variable incremental_route_log [list global_route -end_incremental -verbose \
-  -congestion_report_file $reports/5_global_route_congestion.rpt]
-write_guides $build/5_route.guide
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 3 -format end > $reports/5_global_route_setup.txt
-report_checks -path_delay min -group_path_count 3 -format end > $reports/5_global_route_hold.txt
+if {!$guided} {
+  read_guides $build/5_route.guide
+}
 
 # ANTENNAS
 # The kit's LEF has no antenna rules and no diode cell, so nothing is
@@ -50,12 +41,9 @@ extract_parasitics_to $build/5_route.spef
 read_flow_constraints
 report_stage 5_route $build/5_route.def
 
-# Congestion comes from the router's own tables, first routing and after
-# the repairs.
 set summary [open $reports/5_route_summary.txt a]
-foreach {name log} [list "global route" $global_route_log "global route after repair" $incremental_route_log] {
-  puts $summary "\n$name"
-  puts $summary [string trim [lindex [regexp -inline {Final congestion report:.*?\n\s*\n} $log] 0]]
-}
+set file [open $reports/5_global_route_summary.txt]
+puts -nonewline $summary [read $file]
+close $file
 puts $summary "\ndetailed route at $::env(THREADS) threads, [drt::detailed_route_num_drvs] DRC violations"
 close $summary
