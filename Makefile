@@ -35,7 +35,7 @@ SDC = constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
 STAMP = $(PYTHON) scripts/stamp.py
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log
 
-.PHONY: all synth floorplan place cts groute route finish views model clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish views model clean FORCE
 .DELETE_ON_ERROR:
 
 # BUILD is dropped from the environment so that each level gets its own.
@@ -48,6 +48,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 groute: $(BUILD)/5_1_groute.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_2_eco.odb
 finish: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(LEVEL)_FF.lib
 
@@ -104,8 +105,18 @@ $(BUILD)/stamps/route: $(BUILD)/5_1_groute.odb FORCE
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 	$(RUN_OPENROAD) $(BUILD)/logs/5_route.log flow/stages/route.tcl
 
+# HOLD ECO
+# Hold misses left on the routed database are repaired there; without any,
+# the database passes unchanged.
+$(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/5_route.spef flow/stages/eco.tcl scripts/layout_image.py $(FLOW_LIB) \
+	  $(SETUP) $(SDC) --set THREADS=$(THREADS)
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
+	$(RUN_OPENROAD) $(BUILD)/logs/5_2_eco.log flow/stages/eco.tcl
+
 # FILL AND GDS
-$(BUILD)/stamps/final: $(BUILD)/5_route.odb FORCE
+$(BUILD)/stamps/final: $(BUILD)/5_2_eco.odb FORCE
 	@$(STAMP) $@ $< flow/stages/final.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_LIB) \
 	  $(SETUP) $(SDC)
 

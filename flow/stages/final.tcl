@@ -1,6 +1,6 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
-open_stage 5_route {SS FF}
+open_stage 5_2_eco {SS FF}
 
 # FILL
 # A gap is filled in the threshold voltage of its neighbours, so the fillers

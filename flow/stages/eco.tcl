@@ -1,0 +1,93 @@
+source flow/lib/stage.tcl
+set ::clock_tree_built 1
+open_stage 5_route {SS FF}
+set_dont_use $kit_dont_use
+set reports $build/reports
+set block [ord::get_db_block]
+
+# TIMING ON THE ROUTED DATABASE
+# The route stage's extraction is read at both corners. The SDC is read
+# again after it, so that the port budgets count from the routed arrivals.
+foreach corner $corners {
+  read_spef -corner $corner $build/5_route.spef
+}
+read_flow_constraints
+
+proc worst_slack_of {delay} {
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+}
+
+set hold_before [worst_slack_of min]
+set setup_before [worst_slack_of max]
+utl::info FLW 50 "Routed database: worst setup slack [format %.1f $setup_before] ps, worst hold slack [format %.1f $hold_before] ps."
+report_checks -path_delay min -group_path_count 20 -format end > $reports/5_2_eco_hold_before.txt
+
+# HOLD ECO
+# Only hold misses are repaired here; a setup miss is left for the reports.
+# The cells that were there before are locked while the placer legalizes
+# the new buffers, so that only those move. Each net whose pins changed
+# loses its wires and is routed again; the rest of the wiring stays.
+if {$hold_before < 0} {
+  set old_insts [dict create]
+  set old_pins [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] 1
+  }
+  foreach net [$block getNets] {
+    dict set old_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+
+  global_route -start_incremental
+  repair_hold $hold_margin
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $pins} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  utl::info FLW 51 "Hold ECO: $touched nets to route again."
+  global_route -end_incremental -verbose
+  detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+  check_antennas -report_file $reports/5_2_eco_antennas.txt
+  check_placement -verbose
+  global_connect
+  check_supplies
+} else {
+  utl::info FLW 52 "Hold ECO: no hold miss on the routed database, nothing changed."
+}
+
+save_stage 5_2_eco
+
+# REPORTS
+if {$hold_before < 0} {
+  write_def $build/5_2_eco.def
+  extract_parasitics_to $build/5_2_eco.spef
+  read_flow_constraints
+  report_stage 5_2_eco $build/5_2_eco.def
+  set summary [open $reports/5_2_eco_summary.txt a]
+  puts $summary "\nbefore the ECO: worst setup [format %.1f $setup_before] ps, worst hold [format %.1f $hold_before] ps"
+  puts $summary "detailed route at $::env(THREADS) threads, [drt::detailed_route_num_drvs] DRC violations"
+  close $summary
+}
