@@ -52,11 +52,42 @@ hold repair just before it had cleared, down to -48.2 ps at a partition's
 scan input and -47.4 ps at head-buffer registers. Their cause was not
 traced; the incremental route rerouted 29,664 nets.
 
-Detailed routing of the second run had not ended when this record was
-written. Its first pass took about 55 minutes at 8 threads and 34 GB, and
+Detailed routing of the second run did not end: the session that ran it
+ended first, and the run ended with it. Its first pass took about 55 minutes at 8 threads and 34 GB, and
 left 23,366 violations, against 8,286 after the partition's first pass::
 
     [INFO DRT-0195] Start 0th optimization iteration.
         Completing 100% with 15396 violations.
     [INFO DRT-0199]   Number of violations = 23366.
     [INFO DRT-0195] Start 1st optimization iteration.
+
+Third run
+---------
+
+Routing is now two stages: ``flow/stages/groute.tcl`` saves the global
+route and its repairs as ``5_1_groute.odb``, and ``flow/stages/route.tcl``
+routes in detail from there, so that a stopped detailed route starts again
+without the global route. The stage also locks every instance that drives a
+clock net while the detailed placer legalizes the repair buffers, and
+repairs hold again, up to twice, if a miss is left after the incremental
+route.
+
+The cause of the second run's misses was the detailed placer: it moved cells
+by up to 2.9 um to make room for the 771 repair buffers, the clock tree's
+buffers among them, and the incremental route then rerouted 29,664 nets, the
+clock nets of those buffers too. With the 782 clock drivers held in place
+(third run, ``make route LEVEL=cxl_rx THREADS=8``), the same repairs (288
+design buffers, 32 setup buffers, 483 hold buffers) left hold met after the
+incremental route, and no further round was needed::
+
+    [INFO GRT-0009] rerouting 29465 nets.
+    Total         17063066       2348495           13.76%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1538222 um
+    [INFO FLW-0041] Incremental global route: 782 clock drivers held in place.
+    [INFO FLW-0042] Worst hold slack after global route round 1: 4.1 ps
+
+    u_port7/scan_in[7] (cxl_rx_port)      348.99  353.07    4.08 (MET)
+
+The clock's required time at that partition pin fell from 383.1 ps in the
+second run to 349.0 ps here, which shows how much the moved clock buffers
+had added. Global routing took 19 minutes in this run.

@@ -115,7 +115,7 @@ each stage. A stage is rebuilt only when the content of its inputs changes.
 | command | result |
 |---|---|
 | `make place LEVEL=cxl_rx_port` | synthesis, scan swap, floorplan and placement |
-| `make finish LEVEL=cxl_rx_port` | clock tree, routing, fill and GDS |
+| `make finish LEVEL=cxl_rx_port` | clock tree, global routing with its repairs (`groute`), detailed routing (`route`), the hold ECO on the routed database (`eco`), fill and GDS |
 | `make views LEVEL=cxl_rx_port` | LEF, GDS, netlist and one Liberty model a corner for the top |
 | `make views LEVEL=cxl_rx` | the top to GDS and views, on the partition's views |
 | `make scan-check LEVEL=...` | shifts a pattern through every chain of the final netlist, the partitions' included at the top |
