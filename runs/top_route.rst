@@ -91,3 +91,53 @@ incremental route, and no further round was needed::
 The clock's required time at that partition pin fell from 383.1 ps in the
 second run to 349.0 ps here, which shows how much the moved clock buffers
 had added. Global routing took 19 minutes in this run.
+
+Detailed routing of the third run started from ``5_1_groute.odb`` and
+converged to no violation in 2 h 12 min at 8 threads, 33.3 GB at its peak::
+
+    iteration    violations    elapsed
+    0            22,628        56 min
+    1             2,748        54 min
+    2             1,158        15 min
+    3                12         6 min
+    4 to 6            1 to 0    under 1 min each
+
+    detailed route at 8 threads, 0 DRC violations
+
+The report on the route stage's own extraction
+(``build/cxl_rx/reports/5_route_summary.txt``, third run) left two setup
+misses and one hold miss::
+
+    clock     check corner    WNS ps      TNS ps  failing
+    core_clk  setup SS         -20.0       -29.6        2
+    core_clk  hold  SS          22.6         0.0        0
+    core_clk  hold  FF          -1.9        -1.9        1
+    ring_clk  hold  FF           5.3         0.0        0
+
+    cells 77260, taps and end caps 19038, fill 0
+    core 903.798 x 224.370 um, utilization 40.6%
+    SLVT cells 2473, 3.2% of cells
+    hold buffers 2691, 196.2 um2, 0.24% of cell area
+
+Both setup misses start at ``u_queues/u_control/tail[0][1]_reg`` and end at
+the write data of bank 0's low SRAM. The path crosses the write arbiter and
+two BUFx2 with fanouts of 22 and 17, and an AO22x1 then drives 17.1 fF at a
+slew of 269.6 ps (207 ps of cell delay). The SRAM's clock pin sees the
+edge at 467.3 ps, 37.3 ps before the launching register's (504.6 ps).
+
+Of the top's own sinks, core_clk reached 336.1 ps (a partition's clock
+pin) to 593.1 ps at SS. The register tree starts behind twelve BUFx16f
+delay buffers, which take the clock to 289.4 ps before it branches; the
+partitions' pins hang before them. The flow's report counts the partition
+pins as sinks, so its 257.0 ps skew is not the skew through the
+partitions.
+
+Reading the route stage's SPEF again warned of four nets and two
+instances that were not found. They are two clock gates
+(``u_queues/g_bank[6]`` and ``[7]``, ``u_gate/u_icg``) that the setup
+repair during placement had cloned. The clones take the original's
+hierarchical name behind a prefix (``clone_1_u_queues/...``), so their path
+names a parent that does not exist. The ECO stage renames them without
+hierarchy before anything else.
+
+Layout after detailed routing: ``runs/img/top_route_r3.png``.

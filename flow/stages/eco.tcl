@@ -5,6 +5,21 @@ set_dont_use $kit_dont_use
 set reports $build/reports
 set block [ord::get_db_block]
 
+# NAMES
+# A gate that the resizer cloned takes its original's hierarchical name
+# behind a prefix, so its path names a parent that does not exist, and
+# neither the SPEF reader nor a netlist reader finds it. Such instances and
+# nets get a name without hierarchy.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {^clone} $name] && [string first / $name] >= 0} {
+    $object rename [regsub -all {[][/\\.]+} $name _]
+    incr renamed
+  }
+}
+utl::info FLW 53 "Renamed $renamed cloned instances and nets."
+
 # TIMING ON THE ROUTED DATABASE
 # The route stage's extraction is read at both corners. The SDC is read
 # again after it, so that the port budgets count from the routed arrivals.
@@ -23,16 +38,17 @@ set setup_before [worst_slack_of max]
 utl::info FLW 50 "Routed database: worst setup slack [format %.1f $setup_before] ps, worst hold slack [format %.1f $hold_before] ps."
 report_checks -path_delay min -group_path_count 20 -format end > $reports/5_2_eco_hold_before.txt
 
-# HOLD ECO
-# Only hold misses are repaired here; a setup miss is left for the reports.
-# The cells that were there before are locked while the placer legalizes
-# the new buffers, so that only those move. Each net whose pins changed
-# loses its wires and is routed again; the rest of the wiring stays.
-if {$hold_before < 0} {
-  set old_insts [dict create]
+# TIMING ECO
+# Setup misses are repaired first, without cloning gates or removing
+# buffers, then hold misses. Cells that neither repair added nor resized are
+# locked while the placer legalizes the rest, so that only those move. Each
+# net whose pins changed, or that reaches a resized cell, loses its wires
+# and is routed again; the rest of the wiring stays.
+if {$hold_before < 0 || $setup_before < 0} {
+  set old_masters [dict create]
   set old_pins [dict create]
   foreach inst [$block getInsts] {
-    dict set old_insts [$inst getName] 1
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
   }
   foreach net [$block getNets] {
     dict set old_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
@@ -40,26 +56,47 @@ if {$hold_before < 0} {
   }
 
   global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
+  }
   repair_hold $hold_margin
   set locked {}
+  set resized {}
   foreach inst [$block getInsts] {
-    if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {![dict exists $old_masters $name]} {
+      continue
+    }
+    if {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  utl::info FLW 54 "Timing ECO: [llength $resized] cells resized."
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 
+  set stripped [dict create]
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set stripped [$net getName] 1
+      }
+    }
+  }
   set touched 0
   foreach net [$block getNets] {
     set name [$net getName]
     set pins [lsort [lmap iterm [$net getITerms] {
       list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $pins} {
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $pins
+        || [dict exists $stripped $name]} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -67,7 +104,7 @@ if {$hold_before < 0} {
       incr touched
     }
   }
-  utl::info FLW 51 "Hold ECO: $touched nets to route again."
+  utl::info FLW 51 "Timing ECO: $touched nets to route again."
   global_route -end_incremental -verbose
   detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
   check_antennas -report_file $reports/5_2_eco_antennas.txt
@@ -75,13 +112,13 @@ if {$hold_before < 0} {
   global_connect
   check_supplies
 } else {
-  utl::info FLW 52 "Hold ECO: no hold miss on the routed database, nothing changed."
+  utl::info FLW 52 "Timing ECO: no miss on the routed database, nothing changed."
 }
 
 save_stage 5_2_eco
 
 # REPORTS
-if {$hold_before < 0} {
+if {$hold_before < 0 || $setup_before < 0} {
   write_def $build/5_2_eco.def
   extract_parasitics_to $build/5_2_eco.spef
   read_flow_constraints
