@@ -3,6 +3,9 @@ LEVELS := cxl_rx_port cxl_rx
 LEVEL ?= cxl_rx_port
 THREADS ?= 4
 REQ_FIFO_DEPTH ?=
+# ECO=0 passes the routed database through the ECO stage unrepaired, for a
+# sign-off run on it when the ECO's detailed route does not fit the time.
+ECO ?= 1
 BUILD ?= build/$(LEVEL)$(if $(REQ_FIFO_DEPTH),_depth$(REQ_FIFO_DEPTH))
 
 YOSYS ?= yosys
@@ -27,7 +30,7 @@ VIEWS.cxl_rx = $(PARTITION_VIEWS)/cxl_rx_port.lef \
   $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/cxl_rx_port_$(corner).lib)
 VIEWS = $(VIEWS.$(LEVEL))
 
-export LEVEL THREADS REQ_FIFO_DEPTH BUILD RTL_FILES PARTITION_VIEWS
+export LEVEL THREADS REQ_FIFO_DEPTH ECO BUILD RTL_FILES PARTITION_VIEWS
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SETUP = flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/clock.tcl
@@ -105,12 +108,12 @@ $(BUILD)/stamps/route: $(BUILD)/5_1_groute.odb FORCE
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 	$(RUN_OPENROAD) $(BUILD)/logs/5_route.log flow/stages/route.tcl
 
-# HOLD ECO
-# Hold misses left on the routed database are repaired there; without any,
-# the database passes unchanged.
+# TIMING ECO
+# Setup and hold misses left on the routed database are repaired there;
+# without any, or with ECO=0, the database passes unchanged.
 $(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(BUILD)/5_route.spef flow/stages/eco.tcl scripts/layout_image.py $(FLOW_LIB) \
-	  $(SETUP) $(SDC) --set THREADS=$(THREADS)
+	  $(SETUP) $(SDC) --set THREADS=$(THREADS) --set ECO=$(ECO)
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
 	$(RUN_OPENROAD) $(BUILD)/logs/5_2_eco.log flow/stages/eco.tcl

@@ -44,7 +44,8 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports/5_2_ec
 # locked while the placer legalizes the rest, so that only those move. Each
 # net whose pins changed, or that reaches a resized cell, loses its wires
 # and is routed again; the rest of the wiring stays.
-if {$hold_before < 0 || $setup_before < 0} {
+set repair [expr {($hold_before < 0 || $setup_before < 0) && $::env(ECO) ne "0"}]
+if {$repair} {
   set old_masters [dict create]
   set old_pins [dict create]
   foreach inst [$block getInsts] {
@@ -111,6 +112,8 @@ if {$hold_before < 0 || $setup_before < 0} {
   check_placement -verbose
   global_connect
   check_supplies
+} elseif {$::env(ECO) eq "0"} {
+  utl::warn FLW 55 "Timing ECO: left out (ECO=0), the routed database passes unrepaired."
 } else {
   utl::info FLW 52 "Timing ECO: no miss on the routed database, nothing changed."
 }
@@ -118,7 +121,7 @@ if {$hold_before < 0 || $setup_before < 0} {
 save_stage 5_2_eco
 
 # REPORTS
-if {$hold_before < 0 || $setup_before < 0} {
+if {$repair} {
   write_def $build/5_2_eco.def
   extract_parasitics_to $build/5_2_eco.spef
   read_flow_constraints
