@@ -143,3 +143,12 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 23,366 after the first pass
      - as top-route-1
+   * - `top-route-3 <top_route.rst>`_
+     - cxl_rx
+     - global route saved as a stage, clock drivers locked; detailed routing to 0 violations; fill and GDS with ``ECO=0``
+     - -20.0 / +424.1 (flat timing)
+     - -29.6
+     - -1.9 (FF)
+     - 0
+     - 0 from the router; 10,563 deck markers in the first 15 of 419 windows
+     - 81,698 with partitions, 2,691 hold buffers

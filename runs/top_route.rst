@@ -141,3 +141,54 @@ names a parent that does not exist. The ECO stage renames them without
 hierarchy before anything else.
 
 Layout after detailed routing: ``runs/img/top_route_r3.png``.
+
+ECO on the routed database
+--------------------------
+
+The ECO stage (``flow/stages/eco.tcl``) read the route stage's SPEF at SS
+and FF and found the same misses, -20.0 ps of setup and -1.9 ps of hold.
+Its setup repair swapped three cells to a faster threshold voltage and
+reached +14.9 ps; its hold repair then added 236 buffers (+10.0 ps at the
+flow's margin). It stripped the wires of 482 nets. Its detailed route
+reprocessed the whole die in its first pass, as a full route does: 20% done
+after 11 min 38 s, at 34.5 GB. At that pace the pass alone would have taken
+close to an hour, so the run was stopped, and the database went on to fill,
+GDS and views with ``ECO=0``, which passes it through the stage unrepaired.
+The sign-off and flat timing figures below are of that database. The ECO's
+routing is still to run.
+
+Fill, GDS and flat timing
+-------------------------
+
+``make views LEVEL=cxl_rx THREADS=8 ECO=0`` wrote ``6_final.odb``, the
+merged GDS and the views. Flat timing (``make -j2 flat-timing``) read the
+top's final netlist and SPEF with the partition's in each ``u_portN``::
+
+    func SS
+    core_clk setup slack          -20.0        0.0  FAIL
+    core_clk hold slack            22.6        0.0  PASS
+    lnk0_clk hold slack            27.0        0.0  PASS
+    core_clk insertion            593.1      590.0  FAIL
+    core_clk skew                 200.4      100.0  FAIL
+    lnk0_clk insertion            177.2      350.0  PASS
+    lnk0_clk skew                  48.2       80.0  PASS
+
+    func FF
+    core_clk hold slack            -1.9        0.0  FAIL
+    lnk0_clk hold slack             6.9        0.0  PASS
+    ring_clk hold slack             5.3        0.0  PASS
+    core_clk insertion            393.0      590.0  PASS
+    core_clk skew                 132.7      100.0  FAIL
+
+In the shift mode at SS, every slack was met and the same two clock tree
+items failed (593.1 ps insertion, 200.4 ps skew).
+
+The link clocks' figures are alike at all eight ports. Hold on the link
+inputs, which the top's flow leaves to flat timing, is met, at +6.9 ps at FF
+through the partitions' registers. The setup and hold misses are the ones
+that the ECO repairs. The core_clk tree misses its insertion cap at SS by
+3.1 ps and its skew by 100.4 ps at SS and 32.7 ps at FF: the partitions'
+registers come at about 430 to 470 ps, and the top's own registers and SRAMs
+up to 593.1 ps, behind the twelve delay buffers. A tree that balances the
+top's sinks against the partition pins, with a shorter delay chain, is the
+fix; it needs the clock tree stage again.

@@ -1,0 +1,59 @@
+Top sign-off
+============
+
+The top's first sign-off runs are of the routed database without its timing
+ECO (``make views LEVEL=cxl_rx THREADS=8 ECO=0``, runs/top_route.rst, third
+run), with the partition's signed-off views. They ran as two runs side by
+side, each with its own output folder, so that the DRC deck, which is most
+of a run at the top, does not hold back the rest:
+
+- ``signoff run signoff/cxl_rx.toml --only project,function,logic,layout,timing --record --out build/signoff/top_main``
+- ``signoff run signoff/cxl_rx.toml --only decks --out build/signoff/top_decks``
+
+Together they hold every check of a full run. Neither had ended when this
+record was written; what follows is what their logs showed by then.
+
+Checks that had passed
+----------------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 182 s
+            note: cells inside cxl_rx_port are not counted
+    PASS  design       14 of 14 items passed, 213 s
+    PASS  structure    6 of 6 items passed, 256 s
+    PASS  bench        24 of 24 items passed, 282 s
+    PASS  equiv        6 of 6 items passed, 304 s
+            note: compared only with scan_en = 0
+    PASS  coverage     3 of 3 items passed, 312 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  gatesim      24 of 24 items passed, 623 s
+    PASS  mutants      2 of 2 items passed, 733 s
+    PASS  placement    4 of 4 items passed, 760 s
+    PASS  rtl          6 of 6 items passed, 914 s
+            note: compared only with scan_en = 0
+
+The mutant run lists six survivors, among them an inverted term in
+``rtl/credit_manager.sv`` line 110 (the logic of ``u_credit.overflow``), a
+reset stuck inactive in ``rtl/queue_control.sv`` line 160, and
+``link_busy`` stuck at 1 in ``rtl/port_flush.sv`` line 129. They are listed
+here; the benches have not yet been extended for them.
+
+DRC, partial
+------------
+
+The DRC deck runs on 419 windows of the merged GDS. When this was written
+15 had ended, with 10,563 markers, mostly via enclosure and metal spacing::
+
+    V5.M6.AUX.2    4,603
+    V4.M5.AUX.2    2,558
+    M4.S.5         1,584
+    V2.M3.AUX.2    1,263
+    M5.S.5           320
+
+The first window's markers lie at about x 477 to 489 um, y 109 to 118 um,
+in the middle of the band, where the head buffers' routing is densest. The
+router reported no violation there. The partition's own DRC passed
+(runs/port_signoff.rst), so the markers are in the top's own wiring. Their
+cause has not been traced.

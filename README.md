@@ -11,13 +11,15 @@ node of the register ring.
 ![Partition after routing and fill](runs/img/port_final_r2.png)
 
 The design is not signed off. The partition is: its full `signoff` run gave
-SIGNOFF PASS (runs/port_signoff.rst). The top's clock tree stage meets setup
-(+12.9 ps at SS) and hold at SS and FF with 2,208 hold buffers
-(runs/top_cts.rst). Its global route has no overflow, but its routing is not
-finished: the first routing run stopped on a fault of the flow, now mended
-(runs/top_route.rst). No full `signoff` run of the top exists, and flat
-timing has not run on the routed levels. RTL, bench, protocol models and
-constraints are complete, and the RTL is frozen (see below).
+SIGNOFF PASS (runs/port_signoff.rst). The top is routed with no violation
+that the router reports, filled and streamed to GDS (runs/top_route.rst,
+third run). Its timing ECO, which repairs a setup miss of -20.0 ps at SS and a
+hold miss of -1.9 ps at FF, is scripted but its routing has not run: the
+sign-off and flat timing figures below are of the routed database without
+it (`ECO=0`). Flat timing misses the `core_clk` insertion cap by 3.1 ps at SS
+and its skew limit by 100.4 ps. A full `signoff` run of the top had not
+finished when this was written (runs/top_signoff.rst). RTL, bench, protocol
+models and constraints are complete, and the RTL is frozen (see below).
 
 ## Targets and results
 
@@ -39,8 +41,14 @@ constraints are complete, and the RTL is frozen (see below).
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -64.1 ps core_clk, +833 ps link clocks | runs/top_place.rst, third run |
 | top after clock tree | setup at SS, hold at SS and FF | +12.9 ps setup, +7.3 ps hold at FF, estimated from placement | runs/top_cts.rst, second run |
-| top core_clk insertion | 590 ps, 440 ps balanced | 337.3 ps (a partition's pin) to 571.8 ps at the top's sinks at SS; a partition adds 91 to 131 ps | runs/top_cts.rst, second run |
-| hold buffers, top | under 10% of cell area | 2,208 after the tree, 0.20% of the cell area with the partitions; 483 more at global route | runs/top_cts.rst, runs/top_route.rst |
+| top routed, flow's extraction | setup at SS, hold at SS and FF | -20.0 ps setup at SS, -1.9 ps hold at FF (core_clk); 0 router violations | runs/top_route.rst, third run |
+| flat timing, func | setup at SS, hold at SS and FF | -20.0 ps setup at SS, -1.9 ps hold at FF, link inputs' hold +6.9 ps at FF | runs/top_route.rst, third run, `ECO=0` |
+| core_clk insertion through the partitions | 590 ps | 593.1 ps at SS, 393.0 ps at FF: missed at SS | runs/top_route.rst, flat timing, `ECO=0` |
+| core_clk skew, balanced sinks | 100 ps | 200.4 ps at SS, 132.7 ps at FF: missed | runs/top_route.rst, flat timing, `ECO=0` |
+| lnk_clk insertion and skew, flat | 350 ps, 80 ps | 177.3 ps, 48.2 ps at SS | runs/top_route.rst, flat timing, `ECO=0` |
+| hold buffers, top | under 10% of cell area | 2,691 buffers, 0.24% of the cell area with the partitions | runs/top_route.rst, third run |
+| SLVT cells, top | under 25% | 3.2% of the top's cells | runs/top_route.rst, third run |
+| top utilization | reported, no limit | 40.6% of the core, routed | runs/top_route.rst, third run |
 | top size | 20,000 cells | about 53,700 synthesized, 73,500 placed with buffers (11,077 flops) | runs/top_place.rst |
 
 The partition's figures in the runs records are the flow's own timing on
@@ -54,13 +62,12 @@ at those pins at FF. The specification's budget counts from the registers
 inside the partitions. The flow therefore leaves these inputs out of hold
 repair at the top, `signoff/pending` lists the item with a reason that starts
 with `tool:`, and the project's flat timing of both levels (`make -j2
-flat-timing`), which finds the registers, stands in for it. Its run on the
-routed levels is still to come.
+flat-timing`), which finds the registers, stands in for it. On the routed
+levels it found this hold met, +6.9 ps at FF (runs/top_route.rst).
 
-Not yet measured: the top's routed timing, SLVT share, IR drop, DRC and LVS,
-`core_clk` insertion and skew through the partitions, and flat timing across
-the levels. The scripts for flat timing and the target checks ran only on
-development inputs so far.
+Not yet measured: the top's timing after the ECO, its DRC, LVS and IR drop,
+and the shift mode at FF in flat timing, whose session had not ended when
+this was written. In the shift mode at SS, flat timing met every slack.
 
 ## RTL freeze
 
