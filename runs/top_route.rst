@@ -181,7 +181,8 @@ top's final netlist and SPEF with the partition's in each ``u_portN``::
     core_clk skew                 132.7      100.0  FAIL
 
 In the shift mode at SS, every slack was met and the same two clock tree
-items failed (593.1 ps insertion, 200.4 ps skew).
+items failed (593.1 ps insertion, 200.4 ps skew); at FF, core_clk missed
+hold by the same -1.9 ps and skew by 132.7 ps.
 
 The link clocks' figures are alike at all eight ports. Hold on the link
 inputs, which the top's flow leaves to flat timing, is met, at +6.9 ps at FF
@@ -192,3 +193,14 @@ registers come at about 430 to 470 ps, and the top's own registers and SRAMs
 up to 593.1 ps, behind the twelve delay buffers. A tree that balances the
 top's sinks against the partition pins, with a shorter delay chain, is the
 fix; it needs the clock tree stage again.
+
+Target checks
+-------------
+
+``make check-targets LEVEL=cxl_rx`` on ``6_final.odb`` (``ECO=0``)::
+
+    hold_buffer_area          1.86%     10.00%  PASS  (2691 hold buffers, 196.2 of 10551.3 um2, at FF)
+    slvt_cells                3.20%     25.00%  PASS  (2473 of 77236 cells)
+    utilization               8.44%          -  info  (11106.5 um2 of cells and taps in 131638.5 um2 of core outside macros)
+    signal_layers                M7         M7  PASS  (89113 routed nets, 0 wire elements above M7)
+    supply_layers                M7         M7  PASS  (444577 special shapes, 0 above M7)

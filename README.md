@@ -46,9 +46,10 @@ models and constraints are complete, and the RTL is frozen (see below).
 | core_clk insertion through the partitions | 590 ps | 593.1 ps at SS, 393.0 ps at FF: missed at SS | runs/top_route.rst, flat timing, `ECO=0` |
 | core_clk skew, balanced sinks | 100 ps | 200.4 ps at SS, 132.7 ps at FF: missed | runs/top_route.rst, flat timing, `ECO=0` |
 | lnk_clk insertion and skew, flat | 350 ps, 80 ps | 177.3 ps, 48.2 ps at SS | runs/top_route.rst, flat timing, `ECO=0` |
-| hold buffers, top | under 10% of cell area | 2,691 buffers, 0.24% of the cell area with the partitions | runs/top_route.rst, third run |
-| SLVT cells, top | under 25% | 3.2% of the top's cells | runs/top_route.rst, third run |
-| top utilization | reported, no limit | 40.6% of the core, routed | runs/top_route.rst, third run |
+| hold buffers, top | under 10% of cell area | 2,691 buffers, 1.86% of the top's own cell area at FF | `make check-targets LEVEL=cxl_rx`, top-route-3, `ECO=0` |
+| SLVT cells, top | under 25% | 3.20% (2,473 of 77,236 cells) | `make check-targets LEVEL=cxl_rx`, top-route-3, `ECO=0` |
+| routing layers, top | signal and supply up to M7 | M7 and M7, nothing above | `make check-targets LEVEL=cxl_rx`, top-route-3, `ECO=0` |
+| top utilization | reported, no limit | 8.44% of the core outside macros; 40.6% with the macros counted as cells | `make check-targets LEVEL=cxl_rx`, runs/top_route.rst, third run |
 | top size | 20,000 cells | about 53,700 synthesized, 73,500 placed with buffers (11,077 flops) | runs/top_place.rst |
 
 The partition's figures in the runs records are the flow's own timing on
@@ -65,9 +66,9 @@ with `tool:`, and the project's flat timing of both levels (`make -j2
 flat-timing`), which finds the registers, stands in for it. On the routed
 levels it found this hold met, +6.9 ps at FF (runs/top_route.rst).
 
-Not yet measured: the top's timing after the ECO, its DRC, LVS and IR drop,
-and the shift mode at FF in flat timing, whose session had not ended when
-this was written. In the shift mode at SS, flat timing met every slack.
+Not yet measured: the top's timing after the ECO, its DRC, LVS and IR drop.
+In the shift mode, flat timing met every slack at SS and missed hold at FF by
+the same -1.9 ps as in the functional mode.
 
 ## RTL freeze
 
