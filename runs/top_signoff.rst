@@ -40,6 +40,21 @@ reset stuck inactive in ``rtl/queue_control.sv`` line 160, and
 ``link_busy`` stuck at 1 in ``rtl/port_flush.sv`` line 129. They are listed
 here; the benches have not yet been extended for them.
 
+Timing, partial
+---------------
+
+The timing sessions of func SS and TT had ended. At func SS the reports
+(``build/signoff/top_main/timing/func/SS``) show:
+
+- setup: -20.0 ps and -9.7 ps at the write data of bank 0's low SRAM, from
+  ``u_queues/u_control/tail[0][1]_reg``, as in the flow's and flat timing;
+  the ECO repairs these, but its routing has not run;
+- hold: 40 paths in the report miss, down to -48.5 ps, all from a
+  ``lnkN_flit`` input into ``u_portN``. They count from the link clock's
+  ideal edge against the partition model's 47.2 ps hold at its pin, the
+  cause of the ``tool:`` rows in signoff/pending. Flat timing meets the
+  same inputs at +27.0 ps at SS.
+
 DRC, partial
 ------------
 
