@@ -10,8 +10,8 @@ of a run at the top, does not hold back the rest:
 - ``signoff run signoff/cxl_rx.toml --only project,function,logic,layout,timing --record --out build/signoff/top_main``
 - ``signoff run signoff/cxl_rx.toml --only decks --out build/signoff/top_decks``
 
-Together they hold every check of a full run. Neither had ended when this
-record was written; what follows is what their logs showed by then.
+Together they hold every check of a full run. Neither ended with a verdict
+in this session; what follows is what their logs and reports showed.
 
 Checks that had passed
 ----------------------
@@ -58,8 +58,11 @@ The timing sessions of func SS and TT had ended. At func SS the reports
 DRC, partial
 ------------
 
-The DRC deck runs on 419 windows of the merged GDS. When this was written
-15 had ended, with 10,563 markers, mostly via enclosure and metal spacing::
+The DRC deck runs on 419 windows of the merged GDS. The decks run ended
+without a verdict after 15 windows: the kernel stopped its sign-off process
+for want of memory at 13:48, when that process alone held 20.8 GB beside the
+other run, flat timing and the views. The decks run needs the machine to
+itself. The 15 windows that had ended hold 10,563 markers, mostly via enclosure and metal spacing::
 
     V5.M6.AUX.2    4,603
     V4.M5.AUX.2    2,558
