@@ -204,3 +204,15 @@ Target checks
     utilization               8.44%          -  info  (11106.5 um2 of cells and taps in 131638.5 um2 of core outside macros)
     signal_layers                M7         M7  PASS  (89113 routed nets, 0 wire elements above M7)
     supply_layers                M7         M7  PASS  (444577 special shapes, 0 above M7)
+
+Scan shift
+----------
+
+``make scan-check LEVEL=cxl_rx THREADS=8 ECO=0`` shifted a pattern through
+all 71 chains of the top's final netlist with the partitions' netlists in
+place: 64 in the partitions and 7 of the top's own, up to 1,735 flops. Each
+chain returned its 64 bits unchanged::
+
+    chain 64: 1734 flops, 0 of 64 bits wrong
+    chain 70: 664 flops, 0 of 64 bits wrong
+    scan shift PASS

@@ -48,6 +48,7 @@ models and constraints are complete, and the RTL is frozen (see below).
 | lnk_clk insertion and skew, flat | 350 ps, 80 ps | 177.3 ps, 48.2 ps at SS | runs/top_route.rst, flat timing, `ECO=0` |
 | hold buffers, top | under 10% of cell area | 2,691 buffers, 1.86% of the top's own cell area at FF | `make check-targets LEVEL=cxl_rx`, top-route-3, `ECO=0` |
 | SLVT cells, top | under 25% | 3.20% (2,473 of 77,236 cells) | `make check-targets LEVEL=cxl_rx`, top-route-3, `ECO=0` |
+| scan chains, top | every chain shifts, about 2,000 flops or fewer | 71 chains (64 in the partitions, 7 of the top's own, up to 1,735 flops), 0 of 64 bits wrong in each | `make scan-check LEVEL=cxl_rx`, top-route-3, `ECO=0` |
 | routing layers, top | signal and supply up to M7 | M7 and M7, nothing above | `make check-targets LEVEL=cxl_rx`, top-route-3, `ECO=0` |
 | top utilization | reported, no limit | 8.44% of the core outside macros; 40.6% with the macros counted as cells | `make check-targets LEVEL=cxl_rx`, runs/top_route.rst, third run |
 | top size | 20,000 cells | about 53,700 synthesized, 73,500 placed with buffers (11,077 flops) | runs/top_place.rst |
