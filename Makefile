@@ -114,13 +114,18 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 # repaired there; with ECO=0 only the grid is repaired.
 $(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(BUILD)/5_route.spef flow/stages/eco.tcl flow/stages/edge_rails.tcl scripts/layout_image.py $(FLOW_LIB) \
-	  $(SETUP) $(SDC) --set THREADS=$(THREADS) --set ECO=$(ECO)
+	  $(SETUP) $(SDC) $(ECO_ACCESS) --set THREADS=$(THREADS) --set ECO=$(ECO)
 
 # The ECO's detailed route can stop with DRT-1231 on a pin whose access
 # point the changes took; the stage then runs again, up to three tries,
 # with that pin's net routed again from the start (5_2_eco_access.txt).
+# The first try starts from the level's list of pins that earlier runs
+# stopped on (flow/LEVEL/eco_access.txt), where there is one.
+ECO_ACCESS = $(wildcard flow/$(LEVEL)/eco_access.txt)
+
 $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
 	rm -f $(BUILD)/5_2_eco_access.txt
+	$(if $(ECO_ACCESS),cp $(ECO_ACCESS) $(BUILD)/5_2_eco_access.txt)
 	for try in 1 2 3; do \
 	  $(RUN_OPENROAD) $(BUILD)/logs/5_2_eco.log flow/stages/eco.tcl && exit 0; \
 	  cp $(BUILD)/logs/5_2_eco.log $(BUILD)/logs/5_2_eco_try$$try.log; \

@@ -116,6 +116,24 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0 router violations
      - 4,419
+   * - `port-route-5 <port_route.rst>`_
+     - cxl_rx_port
+     - fifth build, on a replaced machine: detailed route, fill, GDS, views
+     - +24.4 / +435.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 4,419
+   * - `port-signoff-4 <port_signoff.rst>`_
+     - cxl_rx_port
+     - full sign-off of port-route-5: SIGNOFF PASS
+     - +24.4 (worst)
+     - 0
+     - +5.1 (worst)
+     - 0
+     - 0 router violations
+     - 4,419
    * - `top-place-1 <top_place.rst>`_
      - cxl_rx
      - detailed placement

@@ -189,3 +189,20 @@ insertion 90.3 to 130.8 ps (core_clk) and 127.0 to 173.8 ps (lnk_clk) at SS,
 utilization. The ECO stage, which now also connects rails along halo edges
 and repairs slew, found nothing to do (0 straps, no miss). The top's sixth
 run stands on this build's views.
+
+Fifth build
+-----------
+
+The build machine was replaced again, and ``make views LEVEL=cxl_rx_port
+THREADS=8`` rebuilt the partition from the committed files into an empty
+``build/`` in 26 minutes (port-route-5). The final stage's report
+(``build/cxl_rx_port/reports/6_final_summary.txt``) came close to the fourth
+build's but not to the tenth: setup +24.4 ps on ``core_clk`` (fourth build
++23.0) and +435.0 ps on ``lnk_clk`` (+422.9) at SS, hold +7.4 ps (core_clk)
+and +5.1 ps (lnk_clk) at FF, insertion 90.2 to 130.4 ps (core_clk) and 126.3
+to 172.6 ps (lnk_clk) at SS, 30,450 cells, 2,039 hold buffers (3.36%), 164
+SLVT cells (0.5%), 4,418.5 um2 and 62.5% utilization. Global routing had no
+overflow and detailed routing 0 violations. The worst setup paths start at
+``req_ready`` as before. The ECO stage found nothing to do (0 straps, no
+miss). Where the one-cell difference from the fourth build arises was not
+traced. The top's seventh run stands on this build's views.

@@ -89,3 +89,39 @@ beside the top's global route, and ended with::
 Its 18 recorded figures are the third build's, so ``runs/signoff.csv`` did not
 change: setup +22.9 ps, hold +5.1 ps, 8.13 mW, 1.3785e+05 um of wire and
 4,418.5 um2 of cell area among them.
+
+Sign-off of the fifth build
+---------------------------
+
+``signoff run signoff/cxl_rx_port.toml --record -j 6 --out
+build/signoff/port_full_r5`` ran in full on the fifth build (port-route-5,
+port-signoff-4) beside the top's clock tree, in 11 minutes, and ended with::
+
+    SIGNOFF PASS cxl_rx_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Five of its 18 recorded figures moved in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth build
+     - fifth build
+   * - setup slack
+     - +22.9 ps
+     - +24.4 ps
+   * - hold slack
+     - +5.1 ps
+     - +5.1 ps (5.095 against 5.075)
+   * - power
+     - 8.128 mW
+     - 8.127 mW
+   * - cell area
+     - 4,418.45 um2
+     - 4,418.53 um2
+   * - wire length
+     - 137,849 um
+     - 137,903 um
+
+Static IR drop was 0.28% on VDD (1.94 mV) and 0.20% on VSS (1.41 mV),
+both at ``clkbuf_1_1__f_core_clk``.

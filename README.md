@@ -11,8 +11,7 @@ node of the register ring.
 ![Partition after routing and fill](runs/img/port_final_r3.png)
 
 The design is not signed off. The partition is: the full `signoff` runs of
-its third and fourth builds gave SIGNOFF PASS with the same figures
-(runs/port_signoff.rst). The top was built
+its third, fourth and fifth builds gave SIGNOFF PASS (runs/port_signoff.rst). The top was built
 again on a replaced machine from the committed files and routed with no
 violation that the router reports, filled, streamed to GDS and given its
 views in its fifth routing run, without its timing ECO (`ECO=0`), which the
@@ -46,12 +45,12 @@ RTL is frozen (see below).
 | mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | runs/port_signoff.rst, third build |
 | partition size | 24,000 cells | 27,065 cells at depth 8 | runs/port_depth.rst |
 | partition outline | 3:2 at 58% | 103.302 x 68.850 um core, 57.7% placed, 62.5% routed | runs/port_route.rst |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +22.9 ps, hold +5.1 ps | runs/port_signoff.rst, third and fourth builds |
-| lnk_clk insertion and skew | 350 ps, 80 ps | 173.8 ps, 46.8 ps at SS | runs/port_route.rst, third build |
-| partition share of core_clk insertion | about 100 ps | 90.3 to 130.8 ps at SS | runs/port_route.rst, third build |
-| hold buffers, partition | under 8% of cell area | 3.36% | runs/port_route.rst, third build |
-| SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst, third build |
-| partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst, third build |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +24.4 ps, hold +5.1 ps | runs/port_signoff.rst, fifth build |
+| lnk_clk insertion and skew | 350 ps, 80 ps | 172.6 ps, 46.3 ps at SS | runs/port_route.rst, fifth build |
+| partition share of core_clk insertion | about 100 ps | 90.2 to 130.4 ps at SS | runs/port_route.rst, fifth build |
+| hold buffers, partition | under 8% of cell area | 3.36% | runs/port_route.rst, fifth build |
+| SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst, fifth build |
+| partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst, fifth build |
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -63.6 ps core_clk, +832.5 ps link clocks | runs/top_place.rst, fourth run |
 | top after clock tree | setup at SS, hold at SS and FF | +11.5 ps setup, +14.1 ps hold at SS, +3.2 ps hold at FF, estimated from placement | runs/top_cts.rst, third run |
