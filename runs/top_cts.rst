@@ -325,3 +325,72 @@ the tree, but the SRAMs, 16 sinks spread over the band's 900 um, came at
 539.8 to 745.8 ps (median 656.6 ps) behind a root at 376.4 ps. A tree of the
 SRAMs' own therefore needs a trunk laid out by script along the SRAM row,
 with the builder or its own buffers only at the banks.
+
+Balancing trials on the seventh placement
+-----------------------------------------
+
+While the seventh routing run went on, a scratch copy of the clock tree
+stage ran on a copy of its ``3_place.odb`` at four threads, with the tree,
+the SRAM buffers and the constraints read with the tree built, and no
+repair. Arrivals are late ones at SS from placement; a partition's flops
+count its own 90.3 to 130.8 ps. Skew is the latest late arrival less the
+earliest early one over all balanced sinks, as flat timing counts it.
+
+The paths showed the cause of the spread. The builder hangs the 28 clock
+gates on its macro tree with the partitions' pins. The eight ``g_head``
+gates stand 30 to 55 um from the port, but their clock runs out to
+x = 260 um and back through four or five stages, and their 600-register
+trees put them latest (487 to 536 ps). The builder then delays everything
+else to match, with 13 BUFx16f in series ahead of the register tree and
+up to 6 ahead of single gates and pins (51 delay buffers). The SRAM
+buffers hang 9 to 104 um from fourth-level nets and come 25 to 55 ps after
+the registers of the same net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - registers, free
+     - partitions' flops
+     - SRAM clock pins
+     - latest
+     - skew
+   * - stock tree
+     - 499.5 to 550.4 ps
+     - 462.0 to 526.8 ps
+     - 522.9 to 574.9 ps
+     - 574.9 ps
+     - 198.3 ps
+   * - ``-delay_buffer_derate 0.0``
+     - the same
+     - the same
+     - the same
+     - 574.9 ps
+     - 198.3 ps
+   * - delay buffers removed, late gates on a chain beside the port, banks
+       fed from a chain on the SRAM row, groups and early leaves padded
+     - 444.7 to 482.2 ps
+     - 423.7 to 475.6 ps
+     - 433.2 to 453.8 ps
+     - 482.2 ps
+     - 110.7 ps
+
+At FF the balanced tree gave 87.6 ps of skew against 128.5 ps for the
+stock tree. The balancing (``top_cts_balance.patch``, a new
+``clock_balance.tcl`` sourced by the clock tree stage) adds 548 clock
+buffers net, 536 of them BUFx8 leaf pads. It meets the 590 ps cap by
+more than 100 ps and misses the skew limit by 10.7 ps at SS. Before any
+repair it misses setup by 168.5 ps at SS over 536 endpoints, mostly SRAM
+write data: the stock tree clocked the SRAMs about 33 ps after the
+registers that launch into them, and the balanced tree about 24 ps before.
+Clocking the SRAMs 40 ps later recovered 43 ps of setup and raised skew to
+120.3 ps. Hold missed by 74.7 ps at SS and 68.2 ps at FF before repair.
+
+We did not use the patch in the seventh run. The full stage with repair,
+routing and flat timing of such a tree were not run. Not tried either:
+the plan's M6/M7 trunk from the port to the partitions, which would lower
+the partitions' pins (333 to 345 ps on the builder's macro tree) and with
+them every balanced sink, and removing placement's repair buffers from the
+clock net, which put ports 4 to 7 about 20 ps after ports 0 to 3. The
+patch's messages reuse FLW numbers 52 to 54 of the ECO stage and need new
+ones before it joins the flow.

@@ -552,3 +552,73 @@ DRT-1231 on the same pin as in the fifth run,
 second try, with that pin's net routed again from the start, was running
 when this record was written; its result, the final stage, the views and
 a sign-off run of this database are not in this record.
+
+Seventh run
+-----------
+
+The build machine was replaced once more, with an empty ``build/``. ``make
+views LEVEL=cxl_rx_port THREADS=8`` rebuilt the partition (port-route-5,
+runs/port_route.rst), whose figures moved slightly from the fourth build,
+and ``make views LEVEL=cxl_rx THREADS=8 ECO=1`` the top from synthesis
+(top-route-7). With the partition's new views the top no longer repeats the
+sixth run: placement gave -65.2 ps of setup at SS (sixth run -63.6), and
+the clock tree +9.1 ps setup, +12.0 ps hold at SS and +4.1 ps at FF (+11.5,
++14.1 and +3.2 ps), with core_clk insertion 336.9 to 572.2 ps at SS.
+
+Global route (37 min, no overflow, 1,538,791 um after repair):
+
+- slew: 255 buffers on 145 nets, 17 cells resized;
+- setup at SS: 521 endpoints from -125.4 ps to +40.0 ps, by 142 resized
+  cells (116 of them to a faster flavor) and 32 buffers;
+- hold at FF: 823 endpoints, 732 hold buffers (the stage counts 1,139
+  buffers added in its hold repair); after the incremental route +2.2 ps,
+  so no second round ran.
+
+Detailed routing ended with 0 violations in 1 h 1 min 36 s at 8 threads,
+with a peak of 32.4 GB::
+
+    iteration 0   23,143 violations   23 min 19 s
+    iteration 1    2,826              27 min 43 s
+    iteration 2    1,228               7 min 29 s
+    iteration 3       13               2 min 44 s
+    iterations 4 to 6: 3, 3, 0
+    Total wire length = 1347110 um.
+
+.. image:: img/top_route_r7.png
+   :width: 100%
+
+On the route stage's extraction (``build/cxl_rx/reports/5_route_summary.txt``)
+the top misses setup at one endpoint and hold at FF at 10 core_clk
+endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup SS
+     - hold SS
+     - hold FF
+   * - core_clk
+     - -21.0 ps (1 endpoint)
+     - +17.1 ps
+     - -15.6 ps (10 endpoints, -35.3 ps total)
+   * - lnk1_clk
+     - +723.2 ps
+     - +42.0 ps
+     - -3.3 ps
+   * - lnk7_clk
+     - +723.7 ps
+     - +28.0 ps
+     - -0.6 ps (2 endpoints)
+   * - ring_clk
+     - +3,313.3 ps
+     - +33.0 ps
+     - +6.5 ps
+
+The setup miss is a bank's read, ``u_queues/g_bank[4].u_bank/u_sram_low/u_ram/rd_out[44]``
+to ``u_queues/g_bank[4].u_bank/word[11]_reg/D``; the next paths start at
+``u_queues/g_port[4].u_input/buffer_empty_reg`` with +14.8 ps. core_clk
+insertion on the flow's extraction is 300.5 to 595.6 ps at SS (295.1 ps of
+skew) and 232.6 to 397.0 ps at FF. The run has 77,887 cells, 3,352 hold
+buffers (0.30% of cell area), 2,479 SLVT cells (3.2%) and 40.6%
+utilization.
