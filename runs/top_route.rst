@@ -622,3 +622,61 @@ insertion on the flow's extraction is 300.5 to 595.6 ps at SS (295.1 ps of
 skew) and 232.6 to 397.0 ps at FF. The run has 77,887 cells, 3,352 hold
 buffers (0.30% of cell area), 2,479 SLVT cells (3.2%) and 40.6%
 utilization.
+
+Seventh run, ECO
+----------------
+
+The ECO stage started from ``flow/cxl_rx/eco_access.txt``, the one pin that
+the fifth and sixth runs' ECOs stopped on with DRT-1231, and this time ran
+through in its first try. Its steps, from ``build/cxl_rx/logs/5_2_eco.log``:
+
+- grid: 440 straps extended onto the rails along the halo edges;
+- flavor swaps: 78 cells for hold, none for setup (one endpoint under
+  the margin, 0 swaps);
+- electrical: a slew buffer on the ring_clk net ``clknet_1_1_0_ring_clk``,
+  then 254 nets buffered (308 buffers) and 17 cells resized, leaving 22
+  slew misses on its own estimate (110 before);
+- hold: 304 endpoints, 315 hold buffers; setup: 17 cells resized;
+- 269 abutting neighbours and the seeded pin's net joined the nets to
+  route again, 1,744 in all.
+
+Its detailed route ended with 0 violations in 47 min 45 s at 8 threads,
+with a peak of 39.5 GB (iterations 9,478, 1,529, 1,381, 18, 1, 1, 0).
+On the extraction after the ECO (``build/cxl_rx/reports/5_2_eco_summary.txt``)
+every clock meets the flow's checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the ECO
+     - after the ECO
+   * - core_clk setup, SS
+     - -21.0 ps (1 endpoint)
+     - +15.9 ps
+   * - core_clk hold, SS
+     - +17.1 ps
+     - +23.0 ps
+   * - core_clk hold, FF
+     - -15.6 ps (10 endpoints)
+     - +9.2 ps
+   * - worst link clock hold, FF
+     - -3.3 ps (lnk1_clk)
+     - +10.3 ps (lnk1_clk)
+   * - ring_clk hold, FF
+     - +6.5 ps
+     - +10.3 ps
+   * - slew and capacitance misses, flow's estimate
+     - 110 and 0
+     - 15 and 0
+   * - hold buffers
+     - 3,352
+     - 3,667 (0.33% of cell area)
+   * - SLVT cells
+     - 2,479 (3.2%)
+     - 2,563 (3.3%)
+
+The worst setup paths now run from ``u_queues/g_port[4].u_input/buffer_empty_reg``
+to bank 0's SRAM write data (+15.9 ps). core_clk insertion on the flow's
+extraction is 297.9 to 596.0 ps at SS (298.1 ps of skew) and 233.0 to 397.6
+ps at FF: the clock tree's misses stay as they were.
