@@ -680,3 +680,10 @@ The worst setup paths now run from ``u_queues/g_port[4].u_input/buffer_empty_reg
 to bank 0's SRAM write data (+15.9 ps). core_clk insertion on the flow's
 extraction is 297.9 to 596.0 ps at SS (298.1 ps of skew) and 233.0 to 397.6
 ps at FF: the clock tree's misses stay as they were.
+
+.. image:: img/top_eco_r7.png
+   :width: 100%
+
+The final stage filled the die (3,973,568 fill cells) and streamed the GDS,
+and the views were written in four sessions, each corner in one of its own;
+the two stages took 18 minutes.
