@@ -687,3 +687,86 @@ ps at FF: the clock tree's misses stay as they were.
 The final stage filled the die (3,973,568 fill cells) and streamed the GDS,
 and the views were written in four sessions, each corner in one of its own;
 the two stages took 18 minutes.
+
+Seventh run, flat timing
+------------------------
+
+``make -j2 flat-timing THREADS=2`` on the views of the seventh run (after
+its ECO) and the partition's fifth build, four sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - core_clk setup
+     - +15.9 ps
+     -
+     - +7,350.9 ps
+     -
+   * - core_clk hold
+     - +17.1 ps
+     - -0.3 ps (1 endpoint)
+     - +25.3 ps
+     - -0.3 ps (1 endpoint)
+   * - link clocks, setup and hold
+     - +435.0 ps, +28.0 ps
+     - hold +5.1 ps
+     - met
+     - met
+   * - ring_clk, setup and hold
+     - +3,326.2 ps, +34.4 ps
+     - hold +10.3 ps
+     - met
+     - +10.3 ps
+   * - core_clk insertion (590 ps)
+     - 596.0 ps
+     - 397.6 ps
+     - 596.0 ps
+     - 397.6 ps
+   * - core_clk skew (100 ps)
+     - 229.6 ps
+     - 164.6 ps
+     - 229.6 ps
+     - 164.6 ps
+   * - lnk0_clk to lnk7_clk insertion (350 ps) and skew (80 ps)
+     - 175.0 ps, 46.6 ps
+     - 111.0 ps, 32.3 ps
+     - met
+     - met
+
+The flow's extraction met core_clk hold at FF by +9.2 ps, but flat timing
+misses it by 0.3 ps at one endpoint, a crossing from a partition into the
+top that the flow sees only through the partition's model:
+``u_port3/u_core_tx/req_data[79]_reg`` to
+``u_queues/g_port[3].u_input/entry0[79]_reg/D``. The launch clock reaches
+the partition's register at 265.7 ps through five of the builder's delay
+buffers; the capture register comes at 321.2 ps behind the register tree's
+chain of 12. The data path has 69.7 ps. Every other slack is met, the link
+inputs among them.
+
+Insertion came down from 643.3 to 596.0 ps at SS, 6 ps over the cap. The
+latest sinks are now bank 4's two SRAMs (596.0 and 595.8 ps), then the
+``u_credit/occupancy`` registers at up to 589.2 ps; the partitions'
+registers come at 444.6 to 491.6 ps and the earliest balanced sinks, the
+``u_queues/u_channel1/tag`` registers, at 366.4 ps (early arrival). The
+clock gates sit at 264.1 to 395.4 ps.
+
+Seventh run, target checks and scan shift
+-----------------------------------------
+
+``make check-targets LEVEL=cxl_rx THREADS=2`` on ``6_final.odb``::
+
+    hold_buffer_area          2.51%     10.00%  PASS  (3667 hold buffers, 267.3 of 10636.7 um2, at FF)
+    slvt_cells                3.27%     25.00%  PASS  (2563 of 78487 cells)
+    utilization               8.50%          -  info  (11191.8 um2 of cells and taps in 131638.5 um2 of core outside macros)
+    signal_layers                M7         M7  PASS  (90364 routed nets, 0 wire elements above M7)
+    supply_layers                M7         M7  PASS  (446777 special shapes, 0 above M7)
+
+The recipe of ``make scan-check LEVEL=cxl_rx``, run by hand on the final
+netlist so that make would not weigh the stage stamps, shifted a pattern
+through all 71 chains, each of which returned its 64 bits unchanged
+(``scan shift PASS``, chain 69 with 1,735 flops the longest).
