@@ -260,3 +260,30 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0 router violations
      - 81,759 with partitions, 3,340 hold buffers
+   * - `top-cts-trial-7 <top_cts.rst>`_
+     - cxl_rx
+     - clock balancing trials on the seventh placement, not used
+     - -168.5 before repair (balanced tree)
+     -
+     - -68.2 (FF, before repair)
+     - not routed
+     - not routed
+     - 548 clock buffers added
+   * - `top-route-7 <top_route.rst>`_
+     - cxl_rx
+     - rebuilt from synthesis on a replaced machine: detailed route, ECO in its first try, fill, GDS, views
+     - +15.9 / +581.9 (after the ECO; -21.0 before)
+     - 0
+     - +9.2 (FF); flat timing -0.3 (FF, 1 endpoint)
+     - 0
+     - 0 router violations
+     - 81,783 with partitions, 3,667 hold buffers
+   * - `top-signoff-3 <top_signoff.rst>`_
+     - cxl_rx
+     - full signoff run on top-route-7; DRC, LVS, crossings, power and functional checks PASS; timing, electrical and ir not printed when recorded
+     - not printed
+     -
+     - not printed
+     - 0
+     - DRC and LVS PASS
+     - as top-route-7

@@ -179,3 +179,34 @@ is extended onto it, and its last via stack, M2 to M5 with its M3 fill, is
 copied there. On the fifth run it extended 440 straps: 184 onto the VSS
 rail at 3.24 um, 184 onto the VDD rail at 76.41 um, 64 onto the VSS rail at
 130.68 um under the SRAM row's halo, and 8 at the ends of the SRAM row.
+
+Full run on the seventh routing run
+-----------------------------------
+
+``signoff run signoff/cxl_rx.toml --record -j 10 --out build/signoff/cxl_rx_r7``
+was started in full (top-signoff-3) on the seventh routing run after its
+ECO (runs/top_route.rst), with the partition's fifth build, beside flat
+timing, the target checks and the scan shift. Its results, as printed:
+
+::
+
+    PASS  lock, size, design, structure, bench, equiv, coverage, gatesim,
+          mutants, rtl, crossings, lvs, grid, drc, placement, parasitics,
+          corners, power
+    N/A   frozen, rebuilt, antenna
+
+DRC (3 of 3 items) and LVS (7 of 7) passed on the seventh run's GDS, as did
+crossings, 9 of 9, with the partitions' reset pins taken as crossings of
+scheme ``other``. The mutant run lists the same survivors as before
+(README, "Known weaknesses"). Power passed, 12 of 12 items.
+
+When this record was written, 1 h 44 min into the run, electrical, slack,
+ir, macros, routing, clocks, sdc, constrained, exceptions, levels, goals
+and faults had not printed, and an audit session of the func SS timing had
+run for 31 minutes. The run has no verdict here, ``runs/signoff.csv`` got
+no rows from it, and the ``tool:`` rows for the link inputs' hold were not
+tried again. The log of the ``ir`` check's VDD session
+(``build/signoff/cxl_rx_r7/ir/VDD.log``), read by hand, gives a worst
+static drop of 4.25 mV, 0.61% on VDD, against 2.56% on the fifth run
+before the rails along the halo edges were connected; the check had not
+printed its own figure, and the VSS session had not started.

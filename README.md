@@ -11,26 +11,20 @@ node of the register ring.
 ![Partition after routing and fill](runs/img/port_final_r3.png)
 
 The design is not signed off. The partition is: the full `signoff` runs of
-its third, fourth and fifth builds gave SIGNOFF PASS (runs/port_signoff.rst). The top was built
-again on a replaced machine from the committed files and routed with no
-violation that the router reports, filled, streamed to GDS and given its
-views in its fifth routing run, without its timing ECO (`ECO=0`), which the
-ECO's detailed route did not fit beside a sign-off run
-(runs/top_route.rst). The top-level figures below are of that run. A full
-`signoff` run on it (runs/top_signoff.rst) passed DRC, LVS, power and the
-functional checks, and failed crossings (since fixed in the configuration),
-slew on up to 101 pins, hold (the link inputs, a `tool:` item, and 27
-core_clk endpoints down to -24.0 ps at FF) and static IR drop (2.56% VDD,
-6.54% VSS); its verdict had not printed when it was recorded. Flat timing
-misses the `core_clk` insertion cap (643.3 ps at SS against 590) and its
-skew limit (241.6 ps against 100); the clock tree trials in runs/top_cts.rst
-trace the spread to the register tree's fourth level and the SRAMs' clock
-buffers. On a second replaced machine the top was rebuilt from synthesis
-(sixth routing run): routed with no router violation, setup +16.1 ps at SS
-and hold -14.2 ps at FF on the flow's extraction; its ECO stage, which now
-also connects the rails behind the IR drop and repairs slew, stopped once on
-a pin without an access point and was running again when this was written,
-so the sixth run has no GDS, views or sign-off run yet (runs/top_route.rst).
+its third, fourth and fifth builds gave SIGNOFF PASS (runs/port_signoff.rst).
+The top was built again from synthesis on a replaced machine in its seventh
+routing run, on the partition's fifth build, and taken through its timing
+ECO, fill, GDS and views (runs/top_route.rst). After the ECO every clock
+meets setup and hold on the flow's extraction (+15.9 ps setup at SS, +9.2 ps
+core_clk hold at FF) with no violation that the router reports. Flat timing
+of both levels misses core_clk hold at FF by 0.3 ps at one crossing from a
+partition, the core_clk insertion cap (596.0 ps at SS against 590) and its
+skew limit (229.6 ps against 100); the clock tree trials in runs/top_cts.rst
+trace the spread to how the tree builder hangs the clock gates and balances
+the rest with delay buffers. A full `signoff` run on the seventh run
+(runs/top_signoff.rst) passed DRC, LVS, crossings, power and the functional
+checks; its timing, slew and IR drop checks and its verdict had not printed
+when it was recorded.
 RTL, bench, protocol models and constraints are complete, and the
 RTL is frozen (see below).
 
@@ -54,17 +48,17 @@ RTL is frozen (see below).
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -63.6 ps core_clk, +832.5 ps link clocks | runs/top_place.rst, fourth run |
 | top after clock tree | setup at SS, hold at SS and FF | +11.5 ps setup, +14.1 ps hold at SS, +3.2 ps hold at FF, estimated from placement | runs/top_cts.rst, third run |
-| top routed, flow's extraction | setup at SS, hold at SS and FF | +1.7 ps setup at SS, -24.0 ps hold at FF (core_clk; lnk1_clk -5.0 ps, lnk7_clk -2.3 ps); 0 router violations | runs/top_route.rst, fifth run, `ECO=0` |
-| top routed, flow's extraction, before the ECO | setup at SS, hold at SS and FF | +16.1 ps setup at SS, -14.2 ps hold at FF (core_clk, 1 endpoint; lnk1_clk -4.8 ps); 0 router violations | runs/top_route.rst, sixth run |
-| flat timing, func | setup at SS, hold at SS and FF | +1.7 ps setup at SS, -24.0 ps hold at FF (core_clk), link clocks met (hold +5.1 ps at FF) | runs/top_route.rst, fifth run, `ECO=0` |
-| core_clk insertion through the partitions | 590 ps | 643.3 ps at SS, 440.8 ps at FF: missed at SS | runs/top_route.rst, fifth run, flat timing, `ECO=0` |
-| core_clk skew, balanced sinks | 100 ps | 241.6 ps at SS, 178.9 ps at FF: missed | runs/top_route.rst, fifth run, flat timing, `ECO=0` |
-| lnk_clk insertion and skew, flat | 350 ps, 80 ps | 177.3 ps, 47.2 ps at SS | runs/top_route.rst, fifth run, flat timing, `ECO=0` |
-| hold buffers, top | under 10% of cell area | 4,411 buffers, 3.01% of the top's own cell area at FF | `make check-targets LEVEL=cxl_rx`, top-route-5, `ECO=0` |
-| SLVT cells, top | under 25% | 3.18% (2,516 of 79,017 cells) | `make check-targets LEVEL=cxl_rx`, top-route-5, `ECO=0` |
-| scan chains, top | every chain shifts, about 2,000 flops or fewer | 71 chains (64 in the partitions, 7 of the top's own, up to 1,735 flops), 0 of 64 bits wrong in each | `make scan-check LEVEL=cxl_rx` recipe, top-route-5, `ECO=0` |
-| routing layers, top | signal and supply up to M7 | M7 and M7, nothing above | `make check-targets LEVEL=cxl_rx`, top-route-5, `ECO=0` |
-| top utilization | reported, no limit | 8.54% of the core outside macros; 40.6% with the macros counted as cells | `make check-targets LEVEL=cxl_rx`, runs/top_route.rst, fifth run |
+| top routed, flow's extraction, after the ECO | setup at SS, hold at SS and FF | +15.9 ps setup at SS, +23.0 ps hold at SS, +9.2 ps hold at FF (core_clk; link clocks +10.3 ps or more); 0 router violations | runs/top_route.rst, seventh run |
+| top routed, flow's extraction, before the ECO | setup at SS, hold at SS and FF | -21.0 ps setup at SS (1 endpoint), -15.6 ps hold at FF (core_clk, 10 endpoints; lnk1_clk -3.3 ps); 0 router violations | runs/top_route.rst, seventh run |
+| flat timing, func and shift | setup at SS, hold at SS and FF | +15.9 ps setup at SS, -0.3 ps hold at FF (core_clk, 1 endpoint), link clocks met (hold +5.1 ps at FF) | runs/top_route.rst, seventh run |
+| core_clk insertion through the partitions | 590 ps | 596.0 ps at SS, 397.6 ps at FF: missed at SS | runs/top_route.rst, seventh run, flat timing |
+| core_clk skew, balanced sinks | 100 ps | 229.6 ps at SS, 164.6 ps at FF: missed | runs/top_route.rst, seventh run, flat timing |
+| lnk_clk insertion and skew, flat | 350 ps, 80 ps | 175.0 ps, 46.6 ps at SS | runs/top_route.rst, seventh run, flat timing |
+| hold buffers, top | under 10% of cell area | 3,667 buffers, 2.51% of the top's own cell area at FF | `make check-targets LEVEL=cxl_rx`, top-route-7 |
+| SLVT cells, top | under 25% | 3.27% (2,563 of 78,487 cells) | `make check-targets LEVEL=cxl_rx`, top-route-7 |
+| scan chains, top | every chain shifts, about 2,000 flops or fewer | 71 chains (64 in the partitions, 7 of the top's own, up to 1,735 flops), 0 of 64 bits wrong in each | `make scan-check LEVEL=cxl_rx` recipe, top-route-7 |
+| routing layers, top | signal and supply up to M7 | M7 and M7, nothing above | `make check-targets LEVEL=cxl_rx`, top-route-7 |
+| top utilization | reported, no limit | 8.50% of the core outside macros; 40.6% with the macros counted as cells | `make check-targets LEVEL=cxl_rx`, runs/top_route.rst, seventh run |
 | top size | 20,000 cells | about 53,700 synthesized, 73,500 placed with buffers (11,077 flops) | runs/top_place.rst |
 
 The partition's figures in the runs records are the flow's own timing on
@@ -79,14 +73,13 @@ inside the partitions. The flow therefore leaves these inputs out of hold
 repair at the top, `signoff/pending` lists the item with a reason that starts
 with `tool:`, and the project's flat timing of both levels (`make -j2
 flat-timing`), which finds the registers, stands in for it. On the routed
-levels of the fifth routing run it found the link clocks' hold met, +5.1 ps at FF (runs/top_route.rst).
+levels of the seventh routing run it found the link clocks' hold met, +5.1 ps at FF (runs/top_route.rst).
 
-Not yet measured: the top's timing after an ECO, the IR drop after the
-ECO's grid repair, the sixth run's final stage, views, flat timing and
-sign-off, and the results of the last checks of the fifth run's full
-sign-off run (see runs/top_signoff.rst). In the
-shift mode, flat timing of the fifth routing run met every slack at SS and
-missed hold at FF by the same -24.0 ps as in the functional mode.
+Not yet measured: the verdict of the seventh run's full sign-off run and
+its electrical, slack, ir, macros, routing, clocks, sdc, constrained,
+exceptions, levels, goals and faults checks, among them the link inputs'
+hold (`tool:` rows) and the IR drop after the ECO's grid repair (its VDD
+session's log gives 0.61%, runs/top_signoff.rst).
 
 ## Known weaknesses
 
