@@ -45,6 +45,11 @@ set clock_tree_options {-macro_clustering_size 2 -macro_clustering_max_diameter 
 set hold_released_inputs {lnk*_flit_valid lnk*_flit[*]}
 set setup_margin 10
 set hold_margin 10
+# The ECO repairs hold on paths from a partition output into this level's
+# registers and SRAMs with 10 ps more (flow/stages/eco.tcl, crossing hold
+# margin): flat timing of the seventh run read one such path 9.5 ps worse
+# than this level did through the partition's timing view.
+set eco_crossing_hold_margin 10
 set hold_buffer_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # In the third routing run, the worst setup slack fell from +10.7 ps after

@@ -41,6 +41,69 @@ proc worst_slack_of {delay} {
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
 }
 
+# CROSSING HOLD MARGIN
+# Flat timing reads a partition's clock-to-output from the partition's own
+# netlist and parasitics, where this level reads it from the partition's
+# timing view. In the seventh routing run of the top, the one flat hold miss
+# (-0.3 ps at FF, a partition output into a register of the top) stood 9.5 ps
+# below this level's figure for the same path. A level may set
+# eco_crossing_hold_margin (ps): the ECO then adds it to the hold
+# uncertainty at the clock pins of the registers and SRAMs that a partition
+# output reaches, for its own repairs only. A pin's uncertainty replaces the
+# clock's, so the pins get the level's hold uncertainty for all clocks, read
+# from its functional constraints, plus the margin; one crossing endpoint's
+# slack shows that the margin took effect. The reports after the ECO are
+# made without it.
+proc crossing_clock_pins {} {
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "cxl_rx_port"} {
+      lappend outputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    }
+  }
+  set clock_pins [dict create]
+  set ::crossing_probe ""
+  if {[llength $outputs]} {
+    set paths [find_timing_paths -through $outputs -path_delay min \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      foreach clock_pin [get_pins -quiet [list $name/CLK $name/clk]] {
+        dict set clock_pins [get_full_name $clock_pin] 1
+        set ::crossing_probe [get_full_name $pin]
+      }
+    }
+  }
+  return [dict keys $clock_pins]
+}
+proc hold_slack_at {pin} {
+  return [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay min] 0] slack]
+}
+set crossing_pins {}
+if {[info exists eco_crossing_hold_margin] && $::env(ECO) ne "0"} {
+  set crossing_pins [crossing_clock_pins]
+  if {![llength $crossing_pins]} {
+    utl::error FLW 67 "Crossing hold margin: no register or SRAM clock pin is reached from a partition output."
+  }
+  set sdc_file constraints/$level\_func.sdc
+  set found [regexp -all -inline -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} [read [open $sdc_file]]]
+  if {[llength $found] != 2} {
+    utl::error FLW 69 "Crossing hold margin: $sdc_file has no single hold uncertainty for all clocks."
+  }
+  set probe_before [hold_slack_at $crossing_probe]
+  set_clock_uncertainty -hold [expr {[lindex $found 1] + $eco_crossing_hold_margin}] [get_pins $crossing_pins]
+  set probe_after [hold_slack_at $crossing_probe]
+  if {abs($probe_before - $probe_after - $eco_crossing_hold_margin) > 0.01} {
+    utl::error FLW 70 "Crossing hold margin: hold slack at $crossing_probe moved from [format %.2f $probe_before] to [format %.2f $probe_after] ps, not by the margin."
+  }
+  utl::info FLW 68 "Crossing hold margin: [format %.1f $eco_crossing_hold_margin] ps added at [llength $crossing_pins] clock pins reached from partition outputs, for the ECO's repairs."
+}
+
 set hold_before [worst_slack_of min]
 set setup_before [worst_slack_of max]
 set slew_before [sta::max_slew_violation_count]
@@ -430,6 +493,9 @@ save_stage 5_2_eco
 if {$repair || $wired} {
   write_def $build/5_2_eco.def
   extract_parasitics_to $build/5_2_eco.spef
+  if {[llength $crossing_pins]} {
+    unset_clock_uncertainty -hold [get_pins $crossing_pins]
+  }
   read_flow_constraints
   report_stage 5_2_eco $build/5_2_eco.def
   set summary [open $reports/5_2_eco_summary.txt a]
