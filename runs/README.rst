@@ -134,6 +134,24 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0 router violations
      - 4,419
+   * - `port-route-6 <port_route.rst>`_
+     - cxl_rx_port
+     - sixth build, on a replaced machine: detailed route, fill, GDS, views; equal to port-route-4
+     - +23.0 / +422.9
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 4,418
+   * - `port-signoff-5 <port_signoff.rst>`_
+     - cxl_rx_port
+     - full sign-off of port-route-6: SIGNOFF PASS
+     - +22.9 (worst)
+     - 0
+     - +5.1 (worst)
+     - 0
+     - 0 router violations
+     - 4,418
    * - `top-place-1 <top_place.rst>`_
      - cxl_rx
      - detailed placement

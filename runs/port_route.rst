@@ -206,3 +206,19 @@ overflow and detailed routing 0 violations. The worst setup paths start at
 ``req_ready`` as before. The ECO stage found nothing to do (0 straps, no
 miss). Where the one-cell difference from the fourth build arises was not
 traced. The top's seventh run stands on this build's views.
+
+Sixth build
+-----------
+
+The build machine was replaced again, and ``make views LEVEL=cxl_rx_port
+THREADS=8`` rebuilt the partition from the committed files into an empty
+``build/`` in 21 minutes (port-route-6). The final stage's report gave the
+fourth build's figures to the tenth of a picosecond, not the fifth's: setup
++23.0 ps on ``core_clk`` and +422.9 ps on ``lnk_clk`` at SS, hold +7.3 ps
+(core_clk) and +5.1 ps (lnk_clk) at FF, insertion 90.3 to 130.8 ps
+(core_clk) and 127.0 to 173.8 ps (lnk_clk) at SS, 30,449 cells, 2,038 hold
+buffers (3.36%), 164 SLVT cells (0.5%), 4,418.5 um2 and 62.5% utilization.
+The ECO stage found nothing to do. Of the three builds on replaced machines
+at eight threads, the fourth and sixth agree and the fifth differs by one
+cell; what differs between those machines was not traced. The top's eighth
+run stands on this build's views.

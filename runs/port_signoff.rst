@@ -125,3 +125,17 @@ Five of its 18 recorded figures moved in ``runs/signoff.csv``:
 
 Static IR drop was 0.28% on VDD (1.94 mV) and 0.20% on VSS (1.41 mV),
 both at ``clkbuf_1_1__f_core_clk``.
+
+Sixth build
+-----------
+
+``signoff run signoff/cxl_rx_port.toml --record -j 6 --out
+build/signoff/cxl_rx_port_s13`` ran in full on the sixth build
+(port-signoff-5, runs/port_route.rst) beside the top's first stages, and gave
+SIGNOFF PASS in 12 minutes: 26 checks passed, and frozen, macros, antenna,
+rebuilt, levels, goals, faults and record had nothing to judge. Its figures
+equal the fourth build's run: setup +22.9 ps, hold +5.1 ps (5.075), 8.128 mW,
+4,418.45 um2 of cells and 137,849 um of wire; ``runs/signoff.csv`` took them.
+Static IR drop was 0.28% on VDD (1.94 mV) and 0.20% on VSS (1.41 mV), both at
+``clkbuf_1_1__f_core_clk``. The mutant run lists the same three survivors
+as before (README, "Known weaknesses").
