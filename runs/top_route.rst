@@ -770,3 +770,109 @@ The recipe of ``make scan-check LEVEL=cxl_rx``, run by hand on the final
 netlist so that make would not weigh the stage stamps, shifted a pattern
 through all 71 chains, each of which returned its 64 bits unchanged
 (``scan shift PASS``, chain 69 with 1,735 flops the longest).
+
+Eighth run
+----------
+
+The build machine was replaced once more, with an empty ``build/``. ``make
+views LEVEL=cxl_rx_port THREADS=8`` rebuilt the partition (port-route-6,
+runs/port_route.rst), equal to its fourth build, and ``make views
+LEVEL=cxl_rx THREADS=8 ECO=1`` the top from synthesis (top-route-8), with the
+ECO's new crossing hold margin (``eco_crossing_hold_margin``, 10 ps, in
+``flow/cxl_rx/clock.tcl``). Up to detailed routing the run repeats the fifth
+run (top-route-5) figure for figure: placement -63.6 ps, the clock tree
++11.5 ps setup and +14.1 and +3.2 ps hold, core_clk insertion 337.0 to 571.3
+ps at SS; global route (51 min) with the same repairs (342 slew buffers,
+908 setup endpoints from -218.9 ps, 1,661 and 107 hold buffers) and no
+overflow; detailed routing with 0 violations in 1 h 0 min 48 s (peak
+32.9 GB), the same 23,408 violations after the first pass and 1,351,457 um
+of wire. Its layout picture is byte for byte the fifth run's
+(img/top_route_r5.png). On the route stage's extraction: core_clk setup
++1.7 ps at SS, hold +0.6 ps at SS and -24.0 ps at FF (25 endpoints),
+``lnk1_clk`` -5.0 ps and ``lnk7_clk`` -2.3 ps at FF; core_clk insertion 337.3
+to 643.3 ps at SS; 79,041 cells, 4,411 hold buffers, 2,516 SLVT cells (3.2%),
+40.6% utilization. So the top's runs on this machine's kind follow the
+fifth run, and the seventh run's lower insertion (595.6 ps on its
+extraction) came with the partition's fifth build.
+
+Eighth run, ECO
+---------------
+
+From ``build/cxl_rx/logs/5_2_eco.log``:
+
+- grid: 440 straps extended onto the rails along the halo edges;
+- crossing hold margin: 10 ps more hold uncertainty at 2,912 clock pins
+  that partition outputs reach;
+- before: setup +1.7 ps, hold -24.0 ps (with the margin), 101 slew
+  violations;
+- flavor swaps for hold: 139 cells in four rounds, with 2,024 endpoints
+  under the 10 ps margin left, nearly all of them crossings under the added
+  margin;
+- electrical: clock slew buffers on ``clknet_2_3_0_core_clk_regs`` (six
+  loads) and ``clknet_1_1_0_ring_clk``, leaving 31 slew misses on the
+  flow's estimate;
+- hold: 2,742 hold buffers (the seventh run's ECO, without the margin,
+  added 315); setup: 27 cells resized;
+- 1,118 abutting neighbours and the seeded pin's net joined the nets to
+  route again: 7,993 nets in all.
+
+
+The ECO's detailed route ran through in its first try, with 0 violations in
+50 min 27 s (peak 37.0 GB; 12,592 violations after the first pass, 1,666
+after the second). The final stage then wrote fill and GDS, and the views
+were written one corner per session.
+
+.. image:: img/top_eco_r8.png
+   :width: 100%
+
+After the ECO, on its own extraction (``build/cxl_rx/reports/5_2_eco_summary.txt``,
+without the crossing margin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup SS
+     - hold SS
+     - hold FF
+   * - core_clk
+     - -22.5 ps (1 endpoint)
+     - +8.7 ps
+     - -8.7 ps (3 endpoints, -19.0 ps in all)
+   * - lnk0_clk to lnk7_clk
+     - +655.0 ps or more
+     - +62.2 ps or more
+     - +10.6 ps or more
+   * - ring_clk
+     - +3,288.7 ps
+     - +34.9 ps
+     - +10.0 ps
+
+The ECO closed the 25 hold misses and both link-clock misses, and slew
+misses on the flow's estimate fell from 101 to 2, but it left a setup miss
+that the routed database did not have, and three hold misses:
+
+- setup: ``u_queues/g_bank[7].u_bank/u_sram_low/u_ram/rd_out[44]`` to
+  ``u_queues/g_bank[7].u_bank/uncorrected_reg/D``, -22.5 ps. The SRAM's
+  clock comes at 627.8 ps behind ``sram_clock_buffer_16`` (115.9 ps on its
+  own), the capture register at 522.4 ps on another branch of the register
+  tree, and the check logic ends in two wire buffers
+  (``wire44943``, ``wire44942``, BUFx2 with 104 and 118 ps of slew) to the
+  register. Before the ECO the same bank's read paths met; the ECO resized
+  27 cells for setup but routed 7,993 nets again, and which of them slowed
+  this path was not traced.
+- hold at FF: three scan connections into registers that the crossing
+  margin covers, ``u_queues/g_port[0].u_input/entry0[53]_reg`` to
+  ``entry0[54]_reg`` (-8.7 ps), ``g_port[0]...entry0[73]_reg`` to
+  ``g_port[1]...entry0[53]_reg`` (-7.5 ps), and
+  ``u_queues/g_head[2].u_head/entry[0][18]_reg`` to ``entry[0][24]_reg``
+  (-2.8 ps). The repair met them on the incremental global route's
+  estimate; the detailed route's wires took it back.
+
+core_clk insertion on the flow's extraction is 336.6 to 628.0 ps at SS
+(291.4 ps apart) and 261.4 to 421.8 ps at FF. The run has 82,096 cells,
+7,153 hold buffers (0.64% of the cell area with the partitions), 2,609 SLVT
+cells (3.2%) and 40.7% utilization. The crossing margin cost 2,742 hold
+buffers and about a quarter more routing than the seventh run's ECO. A second
+ECO round on this database, for the three hold misses and the setup miss,
+was not run: it would cost another detailed route of about 50 minutes.
