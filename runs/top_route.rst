@@ -855,7 +855,7 @@ that the routed database did not have, and three hold misses:
 - setup: ``u_queues/g_bank[7].u_bank/u_sram_low/u_ram/rd_out[44]`` to
   ``u_queues/g_bank[7].u_bank/uncorrected_reg/D``, -22.5 ps. The SRAM's
   clock comes at 627.8 ps behind ``sram_clock_buffer_16`` (115.9 ps on its
-  own), the capture register at 522.4 ps on another branch of the register
+  own), the capture register at 473.7 ps on another branch of the register
   tree, and the check logic ends in two wire buffers
   (``wire44943``, ``wire44942``, BUFx2 with 104 and 118 ps of slew) to the
   register. Before the ECO the same bank's read paths met; the ECO resized
