@@ -876,3 +876,83 @@ cells (3.2%) and 40.7% utilization. The crossing margin cost 2,742 hold
 buffers and about a quarter more routing than the seventh run's ECO. A second
 ECO round on this database, for the three hold misses and the setup miss,
 was not run: it would cost another detailed route of about 50 minutes.
+
+Eighth run, flat timing
+-----------------------
+
+``make -j1 flat-timing THREADS=2`` on the views of the eighth run (after its
+ECO) and the partition's sixth build, four sessions, one at a time beside
+the sign-off runs (top-signoff-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - core_clk setup
+     - -22.5 ps (1 endpoint)
+     -
+     - +7,291.8 ps
+     -
+   * - core_clk hold
+     - +8.7 ps
+     - -8.7 ps (3 endpoints)
+     - +8.7 ps
+     - -8.7 ps (3 endpoints)
+   * - link clocks, setup and hold
+     - +422.9 ps, +28.2 ps
+     - hold +5.1 ps
+     - met
+     - hold +5.1 ps
+   * - ring_clk, setup and hold
+     - +3,288.7 ps, +34.9 ps
+     - hold +10.0 ps
+     - met
+     - hold +10.0 ps
+   * - core_clk insertion (590 ps)
+     - 628.0 ps
+     - 421.8 ps
+     - 628.0 ps
+     - 421.8 ps
+   * - core_clk skew (100 ps)
+     - 229.3 ps
+     - 160.4 ps
+     - 229.3 ps
+     - 160.4 ps
+   * - lnk0_clk to lnk7_clk insertion (350 ps) and skew (80 ps)
+     - 176.6 ps or less, 47.2 ps or less
+     - 111.9 ps, 32.3 ps
+     - met
+     - met
+
+Flat timing now gives the same misses as the flow's extraction: the setup
+miss of bank 7's read and the three scan connections at FF. The five worst
+hold paths at FF (``build/flat/func_FF/hold_core_clk.txt``) hold no
+crossing from a partition, and the fifth has +7.3 ps, so the crossing
+hold margin closed the seventh run's crossing miss (-0.3 ps). The
+worst scan connection,
+``u_queues/g_port[0].u_input/entry0[53]_reg`` to ``entry0[54]_reg/SI``, is
+captured at 372.3 ps behind a leaf net of 30 loads whose wire to the pin
+takes 16.8 ps (slew 54.5 ps), against 8 ps of uncertainty and 8 ps of hold
+time. Insertion is 628.0 ps at SS, above the seventh run's 596.0 ps,
+because this run stands on the partition's fourth-build views like the
+fifth run, whose extraction gave 643.3 ps before its ECO.
+
+Eighth run, target checks and scan shift
+----------------------------------------
+
+``make check-targets LEVEL=cxl_rx THREADS=2`` on ``6_final.odb``::
+
+    hold_buffer_area          4.78%     10.00%  PASS  (7153 hold buffers, 521.5 of 10917.1 um2, at FF)
+    slvt_cells                3.18%     25.00%  PASS  (2609 of 82072 cells)
+    utilization               8.71%          -  info  (11472.2 um2 of cells and taps in 131638.5 um2 of core outside macros)
+    signal_layers                M7         M7  PASS  (93949 routed nets, 0 wire elements above M7)
+    supply_layers                M7         M7  PASS  (446777 special shapes, 0 above M7)
+
+The recipe of ``make scan-check LEVEL=cxl_rx``, run by hand on the final
+netlist so that make would not weigh the stage stamps, shifted a pattern
+through all 71 chains, each of which returned its 64 bits unchanged
+(``scan shift PASS``, chain 69 with 1,735 flops the longest).
