@@ -305,3 +305,21 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - DRC and LVS PASS
      - as top-route-7
+   * - `top-route-8 <top_route.rst>`_
+     - cxl_rx
+     - rebuilt from synthesis on a replaced machine, equal to top-route-5 up to detailed route; ECO with the crossing hold margin, fill, GDS, views
+     - -22.5 / +655.0 (after the ECO; +1.7 before)
+     - -22.5
+     - -8.7 (FF, 3 scan connections); flat timing the same
+     - 0
+     - 0 router violations
+     - 82,064 with partitions, 7,153 hold buffers
+   * - `top-signoff-4 <top_signoff.rst>`_
+     - cxl_rx
+     - signoff in parts on top-route-8 (--only groups, no verdict): function, logic, layout and timing printed; ir PASS; decks stopped for memory
+     - -22.5 (func SS)
+     -
+     - -8.7 core_clk; -59.1 link inputs (tool: rows)
+     - 0
+     - not measured (decks run stopped)
+     - as top-route-8

@@ -210,3 +210,75 @@ tried again. The log of the ``ir`` check's VDD session
 static drop of 4.25 mV, 0.61% on VDD, against 2.56% on the fifth run
 before the rails along the halo edges were connected; the check had not
 printed its own figure, and the VSS session had not started.
+
+Eighth run, sign-off in parts
+-----------------------------
+
+The seventh run's database went with the replaced machine before its full
+run printed a verdict, and a full run of the top takes longer than a
+rebuild leaves in a session. The eighth routing run (runs/top_route.rst)
+was therefore judged by ``signoff run signoff/cxl_rx.toml --only GROUPS``
+in parts (top-signoff-4), each with its own ``--out``, side by side on
+``6_final.odb`` and ``6_final.gds`` after the ECO, with the partition's
+sixth build:
+
+- ``--only function -j 3 --out build/signoff/cxl_rx_r8_function``, started
+  before the final stage;
+- ``--only project,logic,gatesim -j 2 --out build/signoff/cxl_rx_r8_logic``;
+- ``--only timing -j 5 --out build/signoff/cxl_rx_r8_timing``;
+- ``--only layout -j 3 --out build/signoff/cxl_rx_r8_layout``;
+- ``--only decks -j 3 --out build/signoff/cxl_rx_r8_decks``.
+
+Runs with ``--only`` are no sign-off and give no verdict, and none of them
+was run with ``--record``. Their results, as printed:
+
+::
+
+    PASS  design, bench, coverage, mutants          (function run)
+    PASS  lock, size, structure, equiv, crossings,
+          rtl, gatesim, levels                       (logic run)
+    N/A   frozen, rebuilt, faults
+    ERROR goals, record                              (logic run)
+    PASS  parasitics, corners                        (timing run)
+    OPEN  electrical   13 of 19 items passed
+    FAIL  slack        35 of 42 items passed
+    PASS  placement, grid, macros, power             (layout run)
+    N/A   antenna
+    FAIL  ir           2 of 3 items passed
+
+The function run's own gatesim failed for want of ``6_final.odb``, which
+did not yet exist; the logic run ran it again on the final netlist and it
+passed, 24 of 24. Goals and record are errors of the split alone: goals
+reads the bench's figures, which only the function run measured, and
+record compares with rows of ``runs/signoff.csv`` that only a full run
+with ``--record`` writes. Each failure:
+
+- slack: setup misses at func SS by -22.5 ps at one endpoint, bank 7's read
+  into ``u_queues/g_bank[7].u_bank/uncorrected_reg`` (the ECO's setup miss,
+  a new row in signoff/pending). Hold misses at the 4,200 ``lnkN_flit``
+  inputs into the partitions, -48.5 ps at SS, -55.7 ps at TT and -59.1 ps
+  at FF in both modes, counted from the link clocks' ideal edges: the
+  ``tool:`` rows, tried again with signoff 1.6d and failing as before,
+  while flat timing meets the link clocks (+5.1 ps at FF). At FF (and two of
+  them at TT) the items also hold the three core_clk scan connections that
+  the ECO left, down to -8.7 ps, as on the flow's extraction and in flat
+  timing.
+- electrical: 2 pins over the 0.25 ns transition limit at SS and TT and 1 at
+  FF, in both modes: the partition pin ``u_port4/scan_in[5]`` (0.308 ns at
+  SS) and the ``ha_rsp4_valid[3]`` output (0.297 ns). The fifth run, without
+  an ECO, had 101 at SS. The item is open under its pending row.
+- ir: both drops pass, 3.83 mV (0.55%) on VDD and 3.62 mV (0.52%) on VSS
+  against 2%, with ideal supplies on the 95 M7 pin shapes of each net; the
+  check fails only the pending row ``cxl_rx:ir:drop/*``, under which nothing
+  fails any more, and that row was removed. The fifth run, before the ECO
+  connected the rails along the halo edges, gave 2.56% and 6.54%.
+
+Power passed, 12 of 12 items, with each partition counted at the 8.128 mW
+of its own run. Crossings passed 9 of 9, levels 1 of 1 (the partition's
+run port-signoff-5), and the mutant run lists the same survivors as
+before (README, "Known weaknesses").
+
+The decks run was stopped by the kernel for want of memory 15 minutes in,
+after 9 of its 419 DRC windows: its own process had grown to 26.9 GB beside
+the other runs. DRC and LVS of the eighth run's GDS are therefore not
+measured here; the seventh run's GDS passed both (above).

@@ -11,20 +11,22 @@ node of the register ring.
 ![Partition after routing and fill](runs/img/port_final_r3.png)
 
 The design is not signed off. The partition is: the full `signoff` runs of
-its third, fourth and fifth builds gave SIGNOFF PASS (runs/port_signoff.rst).
-The top was built again from synthesis on a replaced machine in its seventh
-routing run, on the partition's fifth build, and taken through its timing
-ECO, fill, GDS and views (runs/top_route.rst). After the ECO every clock
-meets setup and hold on the flow's extraction (+15.9 ps setup at SS, +9.2 ps
-core_clk hold at FF) with no violation that the router reports. Flat timing
-of both levels misses core_clk hold at FF by 0.3 ps at one crossing from a
-partition, the core_clk insertion cap (596.0 ps at SS against 590) and its
-skew limit (229.6 ps against 100); the clock tree trials in runs/top_cts.rst
-trace the spread to how the tree builder hangs the clock gates and balances
-the rest with delay buffers. A full `signoff` run on the seventh run
-(runs/top_signoff.rst) passed DRC, LVS, crossings, power and the functional
-checks; its timing, slew and IR drop checks and its verdict had not printed
-when it was recorded.
+its third to sixth builds gave SIGNOFF PASS (runs/port_signoff.rst).
+The top was built again from synthesis on a replaced machine in its eighth
+routing run, on the partition's sixth build, and taken through its timing
+ECO, fill, GDS and views (runs/top_route.rst). Its ECO now repairs hold on
+paths from a partition into the top with 10 ps more margin, which closed
+the seventh run's flat hold miss at a crossing. After the ECO, setup misses
+by 22.5 ps at one SRAM read and core_clk hold at FF by up to 8.7 ps at three
+scan connections, in the flow's timing, in flat timing and in `signoff`.
+Flat timing also misses the core_clk insertion cap (628.0 ps at SS against
+590) and its skew limit (229.3 ps against 100); the clock tree trials in
+runs/top_cts.rst trace the spread to how the tree builder hangs the clock
+gates and balances the rest with delay buffers. `signoff` ran on the eighth
+run in parts (runs/top_signoff.rst): the functional, logic, layout and
+timing groups have printed, IR drop now passes (0.55%), slew misses at two
+pins, and DRC and LVS of this GDS are not yet measured. No full run of the
+top has printed a verdict.
 RTL, bench, protocol models and constraints are complete, and the
 RTL is frozen (see below).
 
@@ -39,26 +41,28 @@ RTL is frozen (see below).
 | mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | runs/port_signoff.rst, third build |
 | partition size | 24,000 cells | 27,065 cells at depth 8 | runs/port_depth.rst |
 | partition outline | 3:2 at 58% | 103.302 x 68.850 um core, 57.7% placed, 62.5% routed | runs/port_route.rst |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +24.4 ps, hold +5.1 ps | runs/port_signoff.rst, fifth build |
-| lnk_clk insertion and skew | 350 ps, 80 ps | 172.6 ps, 46.3 ps at SS | runs/port_route.rst, fifth build |
-| partition share of core_clk insertion | about 100 ps | 90.2 to 130.4 ps at SS | runs/port_route.rst, fifth build |
-| hold buffers, partition | under 8% of cell area | 3.36% | runs/port_route.rst, fifth build |
-| SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst, fifth build |
-| partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst, fifth build |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +22.9 ps, hold +5.1 ps | runs/port_signoff.rst, sixth build |
+| lnk_clk insertion and skew | 350 ps, 80 ps | 173.8 ps, 46.8 ps at SS | runs/port_route.rst, sixth build |
+| partition share of core_clk insertion | about 100 ps | 90.3 to 130.8 ps at SS | runs/port_route.rst, sixth build |
+| hold buffers, partition | under 8% of cell area | 3.36% | runs/port_route.rst, sixth build |
+| SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst, sixth build |
+| partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst, sixth build |
+| top static IR drop | 2% (share of 2.5%) | 0.55% on VDD (3.83 mV), 0.52% on VSS (3.62 mV) | `signoff --only layout`, runs/top_signoff.rst, eighth run |
+| transition, top | 0.25 ns | 2 pins over at SS, up to 0.308 ns (u_port4/scan_in[5]) | `signoff --only timing`, runs/top_signoff.rst, eighth run |
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -63.6 ps core_clk, +832.5 ps link clocks | runs/top_place.rst, fourth run |
 | top after clock tree | setup at SS, hold at SS and FF | +11.5 ps setup, +14.1 ps hold at SS, +3.2 ps hold at FF, estimated from placement | runs/top_cts.rst, third run |
-| top routed, flow's extraction, after the ECO | setup at SS, hold at SS and FF | +15.9 ps setup at SS, +23.0 ps hold at SS, +9.2 ps hold at FF (core_clk; link clocks +10.3 ps or more); 0 router violations | runs/top_route.rst, seventh run |
-| top routed, flow's extraction, before the ECO | setup at SS, hold at SS and FF | -21.0 ps setup at SS (1 endpoint), -15.6 ps hold at FF (core_clk, 10 endpoints; lnk1_clk -3.3 ps); 0 router violations | runs/top_route.rst, seventh run |
-| flat timing, func and shift | setup at SS, hold at SS and FF | +15.9 ps setup at SS, -0.3 ps hold at FF (core_clk, 1 endpoint), link clocks met (hold +5.1 ps at FF) | runs/top_route.rst, seventh run |
-| core_clk insertion through the partitions | 590 ps | 596.0 ps at SS, 397.6 ps at FF: missed at SS | runs/top_route.rst, seventh run, flat timing |
-| core_clk skew, balanced sinks | 100 ps | 229.6 ps at SS, 164.6 ps at FF: missed | runs/top_route.rst, seventh run, flat timing |
-| lnk_clk insertion and skew, flat | 350 ps, 80 ps | 175.0 ps, 46.6 ps at SS | runs/top_route.rst, seventh run, flat timing |
-| hold buffers, top | under 10% of cell area | 3,667 buffers, 2.51% of the top's own cell area at FF | `make check-targets LEVEL=cxl_rx`, top-route-7 |
-| SLVT cells, top | under 25% | 3.27% (2,563 of 78,487 cells) | `make check-targets LEVEL=cxl_rx`, top-route-7 |
-| scan chains, top | every chain shifts, about 2,000 flops or fewer | 71 chains (64 in the partitions, 7 of the top's own, up to 1,735 flops), 0 of 64 bits wrong in each | `make scan-check LEVEL=cxl_rx` recipe, top-route-7 |
-| routing layers, top | signal and supply up to M7 | M7 and M7, nothing above | `make check-targets LEVEL=cxl_rx`, top-route-7 |
-| top utilization | reported, no limit | 8.50% of the core outside macros; 40.6% with the macros counted as cells | `make check-targets LEVEL=cxl_rx`, runs/top_route.rst, seventh run |
+| top routed, flow's extraction, after the ECO | setup at SS, hold at SS and FF | -22.5 ps setup at SS (1 endpoint), +8.7 ps hold at SS, -8.7 ps hold at FF (core_clk, 3 endpoints; link clocks +10.6 ps or more); 0 router violations | runs/top_route.rst, eighth run |
+| top routed, flow's extraction, before the ECO | setup at SS, hold at SS and FF | +1.7 ps setup at SS, -24.0 ps hold at FF (core_clk, 25 endpoints; lnk1_clk -5.0 ps); 0 router violations | runs/top_route.rst, eighth run |
+| flat timing, func and shift | setup at SS, hold at SS and FF | -22.5 ps setup at SS (1 endpoint), -8.7 ps hold at FF (core_clk, 3 endpoints), link clocks met (hold +5.1 ps at FF) | runs/top_route.rst, eighth run |
+| core_clk insertion through the partitions | 590 ps | 628.0 ps at SS, 421.8 ps at FF: missed at SS | runs/top_route.rst, eighth run, flat timing |
+| core_clk skew, balanced sinks | 100 ps | 229.3 ps at SS, 160.4 ps at FF: missed | runs/top_route.rst, eighth run, flat timing |
+| lnk_clk insertion and skew, flat | 350 ps, 80 ps | 176.6 ps, 47.2 ps at SS | runs/top_route.rst, eighth run, flat timing |
+| hold buffers, top | under 10% of cell area | 7,153 buffers, 4.78% of the top's own cell area at FF | `make check-targets LEVEL=cxl_rx`, top-route-8 |
+| SLVT cells, top | under 25% | 3.18% (2,609 of 82,072 cells) | `make check-targets LEVEL=cxl_rx`, top-route-8 |
+| scan chains, top | every chain shifts, about 2,000 flops or fewer | 71 chains (64 in the partitions, 7 of the top's own, up to 1,735 flops), 0 of 64 bits wrong in each | `make scan-check LEVEL=cxl_rx` recipe, top-route-8 |
+| routing layers, top | signal and supply up to M7 | M7 and M7, nothing above | `make check-targets LEVEL=cxl_rx`, top-route-8 |
+| top utilization | reported, no limit | 8.71% of the core outside macros; 40.7% with the macros counted as cells | `make check-targets LEVEL=cxl_rx`, runs/top_route.rst, eighth run |
 | top size | 20,000 cells | about 53,700 synthesized, 73,500 placed with buffers (11,077 flops) | runs/top_place.rst |
 
 The partition's figures in the runs records are the flow's own timing on
@@ -73,13 +77,15 @@ inside the partitions. The flow therefore leaves these inputs out of hold
 repair at the top, `signoff/pending` lists the item with a reason that starts
 with `tool:`, and the project's flat timing of both levels (`make -j2
 flat-timing`), which finds the registers, stands in for it. On the routed
-levels of the seventh routing run it found the link clocks' hold met, +5.1 ps at FF (runs/top_route.rst).
+levels of the eighth routing run it found the link clocks' hold met, +5.1 ps at FF (runs/top_route.rst).
 
-Not yet measured: the verdict of the seventh run's full sign-off run and
-its electrical, slack, ir, macros, routing, clocks, sdc, constrained,
-exceptions, levels, goals and faults checks, among them the link inputs'
-hold (`tool:` rows) and the IR drop after the ECO's grid repair (its VDD
-session's log gives 0.61%, runs/top_signoff.rst).
+Not yet measured: a verdict of the top. The eighth run was judged by
+`signoff` in parts, which give no verdict (runs/top_signoff.rst); of those,
+the decks run (DRC and LVS) was stopped by the kernel for want of memory,
+so DRC and LVS stand as measured on the seventh run's GDS, where both
+passed. The partial runs of the timing group had not printed clocks, sdc,
+constrained and exceptions when this was written, nor the layout run
+routing, unless runs/top_signoff.rst says otherwise.
 
 ## Known weaknesses
 
