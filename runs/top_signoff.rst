@@ -242,7 +242,7 @@ was run with ``--record``. Their results, as printed:
     PASS  parasitics, corners                        (timing run)
     OPEN  electrical   13 of 19 items passed
     FAIL  slack        35 of 42 items passed
-    PASS  placement, grid, macros, power             (layout run)
+    PASS  placement, grid, macros, power, routing    (layout run)
     N/A   antenna
     FAIL  ir           2 of 3 items passed
 
@@ -273,12 +273,20 @@ with ``--record`` writes. Each failure:
   fails any more, and that row was removed. The fifth run, before the ECO
   connected the rails along the halo edges, gave 2.56% and 6.54%.
 
-Power passed, 12 of 12 items, with each partition counted at the 8.128 mW
-of its own run. Crossings passed 9 of 9, levels 1 of 1 (the partition's
+Routing passed, 5 of 5 items, for the first time at the top: 0 of 94,013
+signal nets open, 0 shorts, 0 violations of the technology LEF's rules and
+nothing above M7 (75 minutes into the layout run). Power passed, 12 of 12
+items: 166.6 mW on the workload, 149.7 mW of it in macros, with each
+partition counted at the 8.128 mW of its own run. Crossings passed 9 of 9, levels 1 of 1 (the partition's
 run port-signoff-5), and the mutant run lists the same survivors as
 before (README, "Known weaknesses").
 
 The decks run was stopped by the kernel for want of memory 15 minutes in,
 after 9 of its 419 DRC windows: its own process had grown to 26.9 GB beside
-the other runs. DRC and LVS of the eighth run's GDS are therefore not
-measured here; the seventh run's GDS passed both (above).
+the other runs. Once the layout run had ended, ``signoff run
+signoff/cxl_rx.toml --only decks -j 8 --out build/signoff/cxl_rx_r8_decks2``
+started again (04:06 UTC), and had not printed when this was recorded. DRC
+and LVS of the eighth run's GDS are therefore not measured here; the seventh
+run's GDS passed both (above). Nor had the timing run printed clocks, sdc,
+constrained and exceptions: its audit session of the func SS timing had run
+for 53 minutes.

@@ -23,9 +23,10 @@ Flat timing also misses the core_clk insertion cap (628.0 ps at SS against
 590) and its skew limit (229.3 ps against 100); the clock tree trials in
 runs/top_cts.rst trace the spread to how the tree builder hangs the clock
 gates and balances the rest with delay buffers. `signoff` ran on the eighth
-run in parts (runs/top_signoff.rst): the functional, logic, layout and
-timing groups have printed, IR drop now passes (0.55%), slew misses at two
-pins, and DRC and LVS of this GDS are not yet measured. No full run of the
+run in parts (runs/top_signoff.rst): the functional, logic and layout
+groups and the timing group's slack and electrical checks have printed,
+routing and IR drop pass (0.55%), slew misses at two pins, and DRC and LVS
+of this GDS are not yet measured. No full run of the
 top has printed a verdict.
 RTL, bench, protocol models and constraints are complete, and the
 RTL is frozen (see below).
@@ -83,9 +84,10 @@ Not yet measured: a verdict of the top. The eighth run was judged by
 `signoff` in parts, which give no verdict (runs/top_signoff.rst); of those,
 the decks run (DRC and LVS) was stopped by the kernel for want of memory,
 so DRC and LVS stand as measured on the seventh run's GDS, where both
-passed. The partial runs of the timing group had not printed clocks, sdc,
-constrained and exceptions when this was written, nor the layout run
-routing, unless runs/top_signoff.rst says otherwise.
+passed; a second decks run had not printed when this was written. The timing
+group's run had not printed clocks, sdc, constrained and exceptions when
+this was written. Routing passed at the
+top for the first time (0 opens, 0 shorts).
 
 ## Known weaknesses
 
