@@ -316,10 +316,10 @@ estimated from placement. Area is the standard-cell area without taps.
      - 82,064 with partitions, 7,153 hold buffers
    * - `top-signoff-4 <top_signoff.rst>`_
      - cxl_rx
-     - signoff in parts on top-route-8 (--only groups, no verdict): function, logic, layout and timing printed; ir PASS; decks stopped for memory
+     - signoff in parts on top-route-8 (--only groups, no verdict): function, logic and layout printed, timing in part; ir, routing and LVS PASS; DRC not printed
      - -22.5 (func SS)
      -
      - -8.7 core_clk; -59.1 link inputs (tool: rows)
      - 0
-     - not measured (decks run stopped)
+     - LVS PASS, DRC not printed
      - as top-route-8

@@ -245,6 +245,7 @@ was run with ``--record``. Their results, as printed:
     PASS  placement, grid, macros, power, routing    (layout run)
     N/A   antenna
     FAIL  ir           2 of 3 items passed
+    PASS  lvs          7 of 7 items passed           (second decks run)
 
 The function run's own gatesim failed for want of ``6_final.odb``, which
 did not yet exist; the logic run ran it again on the final netlist and it
@@ -285,8 +286,11 @@ The decks run was stopped by the kernel for want of memory 15 minutes in,
 after 9 of its 419 DRC windows: its own process had grown to 26.9 GB beside
 the other runs. Once the layout run had ended, ``signoff run
 signoff/cxl_rx.toml --only decks -j 8 --out build/signoff/cxl_rx_r8_decks2``
-started again (04:06 UTC), and had not printed when this was recorded. DRC
-and LVS of the eighth run's GDS are therefore not measured here; the seventh
-run's GDS passed both (above). Nor had the timing run printed clocks, sdc,
-constrained and exceptions: its audit session of the func SS timing had run
-for 53 minutes.
+started again (04:06 UTC). It passed LVS, 7 of 7 items in 1,098 s, on the
+eighth run's GDS (metal and vias traced to the cells' pins, as the kit has no
+LVS deck; the SRAMs and partitions taken at their LEF pins). Its DRC had
+ended 151 of 419 windows when this was recorded, 31 minutes in, and had not
+printed; DRC of the eighth run's GDS is therefore not measured here, and the
+seventh run's GDS passed it (above). Nor had the timing run printed clocks,
+sdc, constrained and exceptions: its audit session of the func SS timing
+had run for 74 minutes.

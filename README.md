@@ -25,8 +25,8 @@ runs/top_cts.rst trace the spread to how the tree builder hangs the clock
 gates and balances the rest with delay buffers. `signoff` ran on the eighth
 run in parts (runs/top_signoff.rst): the functional, logic and layout
 groups and the timing group's slack and electrical checks have printed,
-routing and IR drop pass (0.55%), slew misses at two pins, and DRC and LVS
-of this GDS are not yet measured. No full run of the
+routing, LVS and IR drop pass (0.55%), slew misses at two pins, and DRC of
+this GDS is not yet measured. No full run of the
 top has printed a verdict.
 RTL, bench, protocol models and constraints are complete, and the
 RTL is frozen (see below).
@@ -82,9 +82,9 @@ levels of the eighth routing run it found the link clocks' hold met, +5.1 ps at 
 
 Not yet measured: a verdict of the top. The eighth run was judged by
 `signoff` in parts, which give no verdict (runs/top_signoff.rst); of those,
-the decks run (DRC and LVS) was stopped by the kernel for want of memory,
-so DRC and LVS stand as measured on the seventh run's GDS, where both
-passed; a second decks run had not printed when this was written. The timing
+the first decks run was stopped by the kernel for want of memory, and the
+second passed LVS but had not printed DRC when this was written, so DRC
+stands as measured on the seventh run's GDS, where it passed. The timing
 group's run had not printed clocks, sdc, constrained and exceptions when
 this was written. Routing passed at the
 top for the first time (0 opens, 0 shorts).
