@@ -38,7 +38,7 @@ SDC = constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc
 STAMP = $(PYTHON) scripts/stamp.py
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS) -log
 
-.PHONY: all synth floorplan place cts groute route eco finish views model clean FORCE
+.PHONY: all synth floorplan place cts groute route eco eco2 finish views model clean FORCE
 .DELETE_ON_ERROR:
 
 # BUILD is dropped from the environment so that each level gets its own.
@@ -52,6 +52,7 @@ cts: $(BUILD)/4_cts.odb
 groute: $(BUILD)/5_1_groute.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_2_eco.odb
+eco2: $(BUILD)/5_3_eco2.odb
 finish: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(LEVEL)_FF.lib
 
@@ -123,20 +124,40 @@ $(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
 # stopped on (flow/LEVEL/eco_access.txt), where there is one.
 ECO_ACCESS = $(wildcard flow/$(LEVEL)/eco_access.txt)
 
-$(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
-	rm -f $(BUILD)/5_2_eco_access.txt
-	$(if $(ECO_ACCESS),cp $(ECO_ACCESS) $(BUILD)/5_2_eco_access.txt)
+define eco_tries
+	rm -f $(BUILD)/$(1)_access.txt
+	$(if $(3),cp $(3) $(BUILD)/$(1)_access.txt)
 	for try in 1 2 3; do \
-	  $(RUN_OPENROAD) $(BUILD)/logs/5_2_eco.log flow/stages/eco.tcl && exit 0; \
-	  cp $(BUILD)/logs/5_2_eco.log $(BUILD)/logs/5_2_eco_try$$try.log; \
+	  $(RUN_OPENROAD) $(BUILD)/logs/$(1).log $(2) && exit 0; \
+	  cp $(BUILD)/logs/$(1).log $(BUILD)/logs/$(1)_try$$try.log; \
 	  sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	    $(BUILD)/logs/5_2_eco.log > $(BUILD)/5_2_eco_new_access.txt; \
-	  test -s $(BUILD)/5_2_eco_new_access.txt || exit 1; \
-	  cat $(BUILD)/5_2_eco_new_access.txt >> $(BUILD)/5_2_eco_access.txt; \
+	    $(BUILD)/logs/$(1).log > $(BUILD)/$(1)_new_access.txt; \
+	  test -s $(BUILD)/$(1)_new_access.txt || exit 1; \
+	  cat $(BUILD)/$(1)_new_access.txt >> $(BUILD)/$(1)_access.txt; \
 	done; exit 1
+endef
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
+	$(call eco_tries,5_2_eco,flow/stages/eco.tcl,$(ECO_ACCESS))
+
+# A level may take a second ECO round (flow/stages/eco2.tcl) on the first
+# round's database and extraction. The top takes one: the first round's
+# detailed route of thousands of nets leaves a few misses, which a round
+# that changes a few dozen nets repairs.
+ECO_ROUNDS.cxl_rx := 2
+ECO_ROUNDS = $(or $(ECO_ROUNDS.$(LEVEL)),1)
+LAST_ECO = $(if $(filter 2,$(ECO_ROUNDS)),5_3_eco2,5_2_eco)
+export LAST_ECO
+
+$(BUILD)/stamps/eco2: $(BUILD)/5_2_eco.odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/5_2_eco.spef flow/stages/eco2.tcl flow/stages/eco_wires.tcl scripts/layout_image.py \
+	  $(FLOW_LIB) $(SETUP) $(SDC) --set THREADS=$(THREADS) --set ECO=$(ECO)
+
+$(BUILD)/5_3_eco2.odb: $(BUILD)/stamps/eco2
+	$(call eco_tries,5_3_eco2,flow/stages/eco2.tcl,)
 
 # FILL AND GDS
-$(BUILD)/stamps/final: $(BUILD)/5_2_eco.odb FORCE
+$(BUILD)/stamps/final: $(BUILD)/$(LAST_ECO).odb FORCE
 	@$(STAMP) $@ $< flow/stages/final.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_LIB) \
 	  $(SETUP) $(SDC)
 

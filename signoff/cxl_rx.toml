@@ -2,10 +2,14 @@ include = "signoff/cxl_rx.limits.toml"
 design = "designs/cxl_rx.json"
 patience = 6
 
+# The top's build folder; '-D top=FOLDER' judges a build kept elsewhere.
+[vars]
+top = "build/cxl_rx"
+
 [files]
-synth = "build/cxl_rx/1_synth.v"
-odb = "build/cxl_rx/6_final.odb"
-gds = "build/cxl_rx/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"

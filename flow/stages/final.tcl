@@ -1,6 +1,8 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
-open_stage 5_2_eco {SS FF}
+# The last ECO round's database: the Makefile names it (LAST_ECO), since a
+# level may take a second round.
+open_stage $::env(LAST_ECO) {SS FF}
 
 # FILL
 # A gap is filled in the threshold voltage of its neighbours, so the fillers
