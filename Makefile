@@ -114,7 +114,8 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 # slew, capacitance, setup and hold misses left on the routed database are
 # repaired there; with ECO=0 only the grid is repaired.
 $(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(BUILD)/5_route.spef flow/stages/eco.tcl flow/stages/edge_rails.tcl scripts/layout_image.py $(FLOW_LIB) \
+	@$(STAMP) $@ $< $(BUILD)/5_route.spef flow/stages/eco.tcl flow/stages/eco_wires.tcl flow/stages/edge_rails.tcl \
+	  scripts/layout_image.py $(FLOW_LIB) \
 	  $(SETUP) $(SDC) $(ECO_ACCESS) --set THREADS=$(THREADS) --set ECO=$(ECO)
 
 # The ECO's detailed route can stop with DRT-1231 on a pin whose access

@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/stages/eco_wires.tcl
 set ::clock_tree_built 1
 open_stage 5_route {SS FF}
 set_dont_use $kit_dont_use
@@ -239,65 +240,6 @@ proc swap_flavors {delay target floor {rounds 8}} {
   return $swaps
 }
 
-# CLOCK NET SLEW
-# repair_design leaves clock nets alone. A clock net whose far loads miss
-# the slew limit gets a second buffer of its driver's master, halfway
-# between the driver and those loads, which then drives them: each half of
-# the long wire has about a quarter of its slew. Returns the number of
-# buffers added; each is named clock_slew_buffer_N.
-proc repair_clock_slew {} {
-  set block [ord::get_db_block]
-  tee -quiet -variable text {report_check_types -max_slew -violators -no_line_splits}
-  set loads [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin] || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    dict set loads [get_full_name [get_nets -of_objects $pin]] $name $iterm
-  }
-  set added 0
-  set number 0
-  dict for {name pins} $loads {
-    set driver ""
-    foreach iterm [[[dict get $pins [lindex [dict keys $pins] 0]] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      utl::warn FLW 62 "Clock net $name has no driving cell; its slew is left."
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    dict for {pin iterm} $pins {
-      lassign [$iterm getAvgXY] -> x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [dict size $pins]
-    lassign [$driver getAvgXY] -> driver_x driver_y
-    set x [expr {($driver_x + $sum_x / $count) / 2}]
-    set y [expr {($driver_y + $sum_y / $count) / 2}]
-    while {[$block findInst clock_slew_buffer_[incr number]] ne "NULL"} {}
-    insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets $name] \
-      -load_pins [get_pins [dict keys $pins]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_slew_buffer_$number -net_name clock_slew_net_$number
-    utl::info FLW 63 "Clock net $name: clock_slew_buffer_$number drives $count loads over the slew limit."
-    incr added
-  }
-  return $added
-}
-
 # TIMING ECO
 # Flavor swaps come first, as they change no wire: setup misses to a faster
 # flavor up to the setup margin, keeping hold at the cells' outputs at the
@@ -337,19 +279,11 @@ if {$repair} {
 # whose pins changed, or that reaches a resized cell, loses its wires and is
 # routed again; the rest of the wiring stays.
 if {$wired} {
-  set old_masters [dict create]
-  set old_pins [dict create]
-  foreach inst [$block getInsts] {
-    dict set old_masters [$inst getName] [[$inst getMaster] getName]
-  }
-  foreach net [$block getNets] {
-    dict set old_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  }
-
+  lassign [eco_snapshot] old_masters old_pins
   global_route -start_incremental
   if {$repair && $electrical_before > 0} {
-    repair_clock_slew
+    # repair_design leaves clock nets alone.
+    eco_split_long_wires CLOCK
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     utl::info FLW 59 "Electrical ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left."
   }
@@ -359,126 +293,14 @@ if {$wired} {
   if {$repair && [worst_slack_of min] < 0} {
     repair_hold $hold_margin
   }
-  set locked {}
-  set resized {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $old_masters $name]} {
-      continue
-    }
-    if {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
-      lappend resized $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  lassign [eco_legalize $old_masters] resized changed
   utl::info FLW 54 "Timing ECO: [llength $resized] cells resized."
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set stripped [dict create]
-  foreach inst $resized {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set stripped [$net getName] 1
-      }
-    }
-  }
-  # A cell whose row neighbour is new or resized can lose the access point
-  # that its old wires used, and the router then stops on it (DRT-1231) once
-  # it rips those wires up. The signal nets of such neighbours are routed
-  # again from the start.
-  set changed [dict create]
-  foreach inst $resized {
-    dict set changed [$inst getName] 1
-  }
-  foreach inst [$block getInsts] {
-    if {![dict exists $old_masters [$inst getName]]} {
-      dict set changed [$inst getName] 1
-    }
-  }
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set neighbours 0
-  dict for {y cells} $rows {
-    set cells [lsort -integer -index 0 $cells]
-    for {set i 0} {$i < [llength $cells]} {incr i} {
-      set inst [lindex $cells $i 2]
-      if {![dict exists $changed [$inst getName]]} {
-        continue
-      }
-      foreach j [list [expr {$i - 1}] [expr {$i + 1}]] {
-        if {$j < 0 || $j >= [llength $cells]} {
-          continue
-        }
-        lassign [lindex $cells $j] x0 x1 other
-        if {[dict exists $changed [$other getName]]
-            || ($j < $i && $x1 < [lindex $cells $i 0]) || ($j > $i && $x0 > [lindex $cells $i 1])} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-            dict set stripped [$net getName] 1
-          }
-        }
-        incr neighbours
-      }
-    }
-  }
-  utl::info FLW 64 "Timing ECO: $neighbours abutting neighbours of new or resized cells get their signal nets routed again."
   # Pins on which an earlier try of this stage stopped with DRT-1231, one a
   # line in $build/5_2_eco_access.txt (the Makefile collects them from the
-  # log): their nets are routed again from the start too.
-  set access_file $build/5_2_eco_access.txt
-  if {[file exists $access_file]} {
-    set channel [open $access_file]
-    set access_pins [split [string trim [read $channel]] "\n"]
-    close $channel
-    foreach pin $access_pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm eq "NULL"} {
-        utl::error FLW 66 "Pin $pin from $access_file is not in the database."
-      }
-      dict set stripped [[$iterm getNet] getName] 1
-    }
-    utl::info FLW 65 "Timing ECO: [llength $access_pins] pins without an access point in an earlier try get their nets routed again."
-  }
-  set touched 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $pins
-        || [dict exists $stripped $name]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
-    }
-  }
+  # log), have their nets routed again from the start too.
+  set touched [eco_strip_wires $old_pins $resized $changed $build/5_2_eco_access.txt]
   utl::info FLW 51 "Timing ECO: $touched nets to route again."
-  global_route -end_incremental -verbose
-  detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
-  check_antennas -report_file $reports/5_2_eco_antennas.txt
-  check_placement -verbose
-  global_connect
-  check_supplies
+  eco_route 5_2_eco
 } elseif {$repair} {
   utl::info FLW 58 "Timing ECO: $swaps flavor swaps, no wire changed."
 } elseif {$::env(ECO) eq "0"} {

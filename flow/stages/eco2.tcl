@@ -59,7 +59,7 @@ if {$repair} {
   global_route -start_incremental
   if {$slew_before + $cap_before > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    set split [eco_split_long_wires]
+    set split [eco_split_long_wires SIGNAL]
     utl::info FLW 75 "ECO round: $split long wires split; [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left on the estimate."
   }
   # The estimate gives the nets that the round adds no wires, so the round

@@ -1,6 +1,5 @@
 # Placement and wiring steps of an ECO round on a routed database, shared by
-# the rounds that come after the first (flow/stages/eco2.tcl). The first
-# round (flow/stages/eco.tcl) holds the same steps inline.
+# the first round (flow/stages/eco.tcl) and the second (flow/stages/eco2.tcl).
 
 # The master of every instance and the pins of every net, before the
 # repairs.
@@ -144,15 +143,17 @@ proc eco_route {stage} {
 }
 
 # LONG WIRES
-# repair_design judges each net on its own estimate, which knows nothing of
-# the routed wires, so a long routed wire whose slew misses the limit on the
-# extraction escapes it. A signal net whose input-pin or output-port loads
-# miss the slew limit on the extraction gets a buffer halfway between its
-# driver and those loads, which then drives them: each half of the wire
-# then has about a quarter of its slew. The buffer is the driver's own
-# master where the driver is a buffer, and a BUFx4 otherwise. Returns the
-# number of buffers added, each named long_wire_buffer with a number.
-proc eco_split_long_wires {} {
+# A net of the given type (CLOCK or SIGNAL) whose input-pin or output-port
+# loads miss the slew limit on the extraction gets a buffer halfway between
+# its driver and those loads, which then drives them: each half of the wire
+# then has about a quarter of its slew. repair_design leaves clock nets
+# alone, and judges each signal net on its own estimate, which knows
+# nothing of the routed wires, so a long routed wire whose slew misses the
+# limit on the extraction escapes it. The buffer is the driver's own master
+# where the driver is a buffer, and a BUFx4 otherwise. Returns the number of
+# buffers added, each named clock_slew_buffer (clock nets) or
+# long_wire_buffer (signal nets) with a number.
+proc eco_split_long_wires {type} {
   set block [ord::get_db_block]
   tee -quiet -variable text {report_check_types -max_slew -violators -no_line_splits}
   set loads [dict create]
@@ -180,7 +181,7 @@ proc eco_split_long_wires {} {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set kind port
     }
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
       continue
     }
     dict set loads [$net getName] $name [list $x $y $kind]
@@ -223,8 +224,9 @@ proc eco_split_long_wires {} {
     set master [[$driver getInst] getMaster]
     set cell [expr {[string match BUF* [$master getName]] ? [$master getName] : [kit_cell BUFx4]}]
     set load_args [expr {[llength $pins] ? [list -load_pins [get_pins $pins]] : {}}]
+    set prefix [expr {$type eq "CLOCK" ? "clock_slew" : "long_wire"}]
     insert_buffer -buffer_cell $cell -net [get_nets $name] {*}$load_args -location [list $x $y] \
-      -buffer_name long_wire_buffer -net_name long_wire_net
+      -buffer_name ${prefix}_buffer -net_name ${prefix}_net
     utl::info FLW 82 "Net $name: a $cell halfway to its $count loads over the slew limit."
     incr added
   }
