@@ -63,9 +63,13 @@ if {$repair} {
     utl::info FLW 75 "ECO round: $split long wires split; [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left on the estimate."
   }
   # The estimate gives the nets that the round adds no wires, so the round
-  # repairs up to its margins, not only what misses.
-  if {[worst_slack max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
+  # repairs up to margins, not only what misses. On the eighth run, a buffer
+  # that repair_design put on bank 7's read path gained 28.5 ps there and
+  # 13.5 ps once routed, so setup takes the level's margin for repairs ahead
+  # of detailed routing (route_setup_margin) where it has one.
+  set round_setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $setup_margin}]
+  if {[worst_slack max] < $round_setup_margin} {
+    repair_timing -setup -setup_margin $round_setup_margin -skip_gate_cloning -skip_buffer_removal
   }
   if {[worst_slack min] < $hold_margin} {
     repair_hold $hold_margin
