@@ -956,3 +956,155 @@ The recipe of ``make scan-check LEVEL=cxl_rx``, run by hand on the final
 netlist so that make would not weigh the stage stamps, shifted a pattern
 through all 71 chains, each of which returned its 64 bits unchanged
 (``scan shift PASS``, chain 69 with 1,735 flops the longest).
+
+Eighth run, second ECO round
+----------------------------
+
+The first ECO round left one setup miss, three hold misses and two slew
+misses (above). A second round (``flow/stages/eco2.tcl``, stage
+``5_3_eco2``, top-route-8e2) repairs them on the first round's database and
+extraction, with the level's margins and without the grid repair and the
+crossing hold margin, and routes again only the nets that it changes and
+their neighbours'. It was run on ``build/cxl_rx/5_2_eco.odb`` of the eighth
+run, at 8 threads, twice.
+
+The first try, beside the top's full sign-off run (top-signoff-5), repaired
+setup to the level's 10 ps margin. From its log:
+
+- before: setup -22.5 ps (1 endpoint under 10 ps), hold -8.7 ps at FF (17
+  endpoints under 10 ps), 2 slew misses on the extraction;
+- repair_design buffered 26 nets under the 20% slew margin (24 buffers),
+  but left both misses: it judges each net on its own estimate, which knows
+  nothing of the routed wires. ``u_port4/scan_in[5]`` is driven by a
+  BUFx16f 106 um away over an M2 wire along the die's south edge, and
+  ``ha_rsp4_valid[3]`` by its output buffer 147 um below the port. The round
+  therefore splits such a wire with a buffer halfway (``long_wire_buffer``),
+  and both nets got one;
+- setup: after repair_design the bank 7 read path stood at +6.0 ps on the
+  estimate, and one flavor swap took it to +13.6 ps; hold: 19 hold buffers;
+- 46 cells added or resized, 130 nets routed again; detailed route 1 h 2
+  min (beside the sign-off run, with 19 GB swapped), 0 violations.
+
+On its own extraction, setup missed by -9.0 ps at the same endpoint, hold
+met (+3.7 ps at FF) and no pin missed the slew limit. The buffer that
+repair_design had put on the read path had no wires in the estimate: it
+gained 28.5 ps there and about 13.5 ps once routed. The try's database was
+lost to the stage's own failure after its reports (its script was edited
+while it ran), so the round was run again with setup repaired to the
+level's margin for repairs ahead of detailed routing (``route_setup_margin``,
+40 ps), as it stands in the flow now:
+
+- repair_timing worked on 7 endpoints under 40 ps and swapped 63 cells to a
+  faster flavor (``RSZ-0051``: 63 VT), to +40.3 ps on the estimate; the same
+  24 slew buffers, 2 long-wire buffers and 19 hold buffers;
+- 107 cells added or resized (62 resized), 48 abutting neighbours, 305 nets
+  routed again;
+- detailed route 49 min 8 s at 8 threads (peak 37.1 GB), 1,149 violations
+  after the first pass, 140 after the second, 0 after the fourth.
+
+.. image:: img/top_eco2_r8.png
+   :width: 100%
+
+On the round's extraction (``build/cxl_rx/reports/5_3_eco2_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup SS
+     - hold SS
+     - hold FF
+   * - core_clk
+     - +39.8 ps
+     - +32.3 ps
+     - +3.7 ps
+   * - lnk0_clk to lnk7_clk
+     - +655.0 ps or more
+     - +62.2 ps or more
+     - +10.6 ps or more
+   * - ring_clk
+     - +3,288.6 ps
+     - +34.9 ps
+     - +10.0 ps
+
+No pin misses the slew or capacitance limit on the flow's extraction. The
+worst setup paths are now SRAM writes from the port buffers' flags (+39.8
+and +43.4 ps) and bank 6's read (+43.8 ps); bank 7's read is no longer
+among the three worst. core_clk insertion is 337.2 to 627.8 ps at SS and
+262.0 to 421.5 ps at FF, as before the round: the round changes no clock
+net. The run has 82,141 cells, 7,172 hold buffers (0.64% of the cell area),
+2,679 SLVT cells (3.3%) and 40.7% utilization.
+
+Eighth run, second ECO round, final stage and checks
+----------------------------------------------------
+
+The top's full sign-off run (top-signoff-5) was reading ``build/cxl_rx``'s
+final database and GDS, so the round's final stage and views were made in a
+folder of their own (``LEVEL=cxl_rx BUILD=FOLDER LAST_ECO=5_3_eco2`` on
+``flow/stages/final.tcl``, then ``flow/stages/views.tcl``), from the
+round's database. On that folder, ``make -j2 flat-timing TOP=FOLDER
+FLAT=FOLDER/flat THREADS=2``, with the partition's sixth build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - core_clk setup
+     - +39.8 ps
+     -
+     - +7,291.2 ps
+     -
+   * - core_clk hold
+     - +30.5 ps
+     - +3.7 ps
+     - +30.5 ps
+     - +3.7 ps
+   * - link clocks, setup and hold
+     - +422.9 ps, +28.2 ps
+     - hold +5.1 ps
+     - +7,218.7 ps, +28.2 ps
+     - hold +5.1 ps
+   * - ring_clk, setup and hold
+     - +3,288.6 ps, +34.9 ps
+     - hold +10.0 ps
+     - +3,288.6 ps, +34.9 ps
+     - hold +10.0 ps
+   * - core_clk insertion (590 ps)
+     - 627.8 ps
+     - 421.5 ps
+     - 627.8 ps
+     - 421.5 ps
+   * - core_clk skew (100 ps)
+     - 228.6 ps
+     - 159.5 ps
+     - 228.6 ps
+     - 159.5 ps
+   * - lnk0_clk to lnk7_clk insertion (350 ps) and skew (80 ps)
+     - 176.2 ps or less, 47.1 ps or less
+     - 112.3 ps or less, 32.3 ps
+     - met
+     - met
+
+Flat timing now meets every slack of both modes at SS and FF. The worst
+hold path at FF is the scan connection ``u_queues/g_head[2].u_head/entry[0][18]_reg``
+to ``entry[0][24]_reg`` (+3.7 ps), which missed by -2.8 ps before the
+round; the next four lie inside the partitions (+7.3 ps). What flat timing
+still misses is the clock tree's insertion at SS and its skew, which the
+round does not touch.
+
+``make check-targets LEVEL=cxl_rx TARGETS_DB=FOLDER/6_final.odb
+TARGETS_SPEF=FOLDER/6_final.spef THREADS=2``::
+
+    hold_buffer_area          4.79%     10.00%  PASS  (7172 hold buffers, 522.8 of 10920.6 um2, at FF)
+    slvt_cells                3.26%     25.00%  PASS  (2679 of 82117 cells)
+    utilization               8.72%          -  info  (11475.8 um2 of cells and taps in 131638.5 um2 of core outside macros)
+    signal_layers                M7         M7  PASS  (93994 routed nets, 0 wire elements above M7)
+    supply_layers                M7         M7  PASS  (446777 special shapes, 0 above M7)
+
+``scripts/scan_shift.py`` on the folder's final netlist, with the
+partition's netlist and chains, as in the recipe of ``make scan-check
+LEVEL=cxl_rx``: ``scan shift PASS``, all 71 chains returned their 64 bits.
