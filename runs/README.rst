@@ -323,3 +323,30 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - LVS PASS, DRC not printed
      - as top-route-8
+   * - `top-route-8e2 <top_route.rst>`_
+     - cxl_rx
+     - second ECO round on top-route-8's ECO database: 107 cells added or resized, 305 nets routed again; fill, GDS, views
+     - +39.8 / +655.0
+     - 0
+     - +3.7 (FF); flat timing +3.7 (FF)
+     - 0
+     - 0 router violations
+     - 82,141 with partitions, 7,172 hold buffers
+   * - `top-signoff-5 <top_signoff.rst>`_
+     - cxl_rx
+     - full signoff run on top-route-8 (first ECO round): SIGNOFF FAIL on clocks (port-register skew, clock-pin slew at TT); slack and electrical open; DRC, LVS, routing, ir, power PASS
+     - -22.5 (func SS)
+     -
+     - -59.1 link inputs (tool: rows); -8.7 core_clk (FF)
+     - 0
+     - DRC and LVS PASS
+     - as top-route-8
+   * - `top-signoff-6 <top_signoff.rst>`_
+     - cxl_rx
+     - signoff --only parasitics,slack,electrical on top-route-8e2 (no verdict): electrical PASS, slack OPEN, hold misses only at the link inputs (tool: rows)
+     - +39.8 (func SS)
+     -
+     - -59.1 link inputs (tool: rows) only
+     - 0
+     - not run
+     - as top-route-8e2

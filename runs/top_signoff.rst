@@ -294,3 +294,121 @@ printed; DRC of the eighth run's GDS is therefore not measured here, and the
 seventh run's GDS passed it (above). Nor had the timing run printed clocks,
 sdc, constrained and exceptions: its audit session of the func SS timing
 had run for 74 minutes.
+
+Eighth run, full sign-off run
+-----------------------------
+
+The eighth run's ``build/`` was kept on the same machine, so ``signoff run
+signoff/cxl_rx.toml --record -j 14 --out build/signoff/cxl_rx_full`` ran in
+full on the eighth run's final database and GDS after its first ECO round
+(top-signoff-5), with the partition's sixth build and its run
+port-signoff-5, from 04:54 UTC. The second ECO round (runs/top_route.rst)
+ran beside it: it wrote only its own stage's files in ``build/cxl_rx``, and
+its final stage ran in a folder of its own, so the run's files stayed as
+they were. As printed:
+
+::
+
+    PASS  lock, size, structure, design, bench, equiv, coverage, gatesim,
+          mutants, rtl
+    PASS  lvs          7 of 7 items passed, 2230 s
+    PASS  crossings    9 of 9 items passed, 2896 s
+    PASS  placement    4 of 4 items passed, 3459 s
+    PASS  drc          3 of 3 items passed, 3801 s
+    PASS  grid         7 of 7 items passed, 4310 s
+    PASS  power        12 of 12 items passed, 4604 s
+    PASS  parasitics, corners
+    OPEN  electrical   13 of 19 items passed, 4911 s
+    OPEN  slack        35 of 42 items passed, 4912 s
+    PASS  exceptions   3 of 3 items passed, 13117 s
+    FAIL  clocks       13 of 16 items passed, 13117 s
+    PASS  constrained, sdc, macros
+    PASS  ir           2 of 2 items passed, 13645 s
+    PASS  routing      5 of 5 items passed, 14781 s
+    PASS  levels, goals
+    N/A   frozen, rebuilt, antenna, faults
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL cxl_rx (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+It is the first run of the top that printed a verdict, and the first in
+which every check of the timing group printed. It ended at 09:04 UTC, 4 h 10
+min after it started. The single-threaded audit sessions of the shift and
+func modes at SS took 67 and 59 minutes; the routing check's tile sessions
+waited for the other checks' slots.
+
+- slack and electrical: open, each failing item under its pending row: the
+  first round's setup miss (-22.5 ps at bank 7's read), the link inputs'
+  hold (``tool:`` rows, -48.5 ps at SS, -55.7 ps at TT and -59.1 ps at FF
+  at the 4,200 ``lnkN_flit`` inputs, tried again with signoff 1.6d and failing
+  as before), the three scan connections at FF, and 2 pins over the
+  transition limit.
+- clocks: three items fail that no earlier run of the top had printed, and
+  that stand in no pending row:
+
+  - ``port_skew/func/SS/core_clk``: the registers on port paths must be
+    clocked within 5% of the period (62.5 ps) of their mean; 119 of the
+    1,404 are not, the worst ``u_credit/occupancy[34]_reg`` at 560.3 ps
+    against a mean of 483.9 ps (+76.4 ps);
+  - ``slew/func/TT`` and ``slew/shift/TT``: clock-pin slew at TT must be 60 ps
+    or less; 72 of 11,077 clock pins are over, the worst
+    ``u_queues/g_head[7].u_head/entry[0][65]_reg/CLK`` at 80.9 ps.
+
+  Both follow from the core_clk tree that the pending row
+  ``cxl_rx_core_clk_insertion`` describes, and neither ECO round changes
+  a clock net that these pins hang on.
+- DRC passed on 419 of the die's 2,093 windows, the run's own sample
+  (``--seed`` draws others), with 159,389 markers in 17 rules that stock
+  blocks break too and that it does not judge. LVS passed, metal and vias
+  traced to the cells' pins (the kit has no LVS deck).
+- ir: 0.55% on VDD and 0.52% on VSS against 2%, static, with ideal
+  supplies on the 95 M7 pin shapes of each net. Power passed, 12 of 12:
+  166.6 mW on the workload.
+- routing: 0 opens and 0 shorts, as in the layout run of top-signoff-4.
+  Levels passed on the partition's run port-signoff-5, and goals on the
+  bench's figures (1,000 requests per 1,000 cycles from a port, 2,000
+  issued).
+- record: the run wrote the top's first 18 rows of ``runs/signoff.csv``
+  (setup -22.5 ps, hold -59.1 ps, 166.638 mW, 53,727 synthesized cells),
+  which later full runs are compared with.
+
+The two clocks items were added to signoff/pending with their figures
+once the run had ended; the run itself found them in no row, hence FAIL
+and not OPEN.
+
+Eighth run, second ECO round, timing in part
+--------------------------------------------
+
+The second ECO round's final database and GDS (top-route-8e2) were judged
+in their own folder by ``signoff run signoff/cxl_rx.toml -D top=FOLDER
+--only parasitics,slack,electrical -j 4 --out
+build/signoff/cxl_rx_r8e2_timing`` (top-signoff-6), with the pending rows of
+the first round. A run with ``--only`` gives no verdict. As printed:
+
+::
+
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   19 of 20 items passed
+            fail pending/slew/*: nothing fails under the pending row cxl_rx:electrical:slew/*: remove the row
+    FAIL  slack        36 of 43 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row cxl_rx:slack:setup/func/SS: remove the row
+            fail hold/func/SS, hold/shift/SS: -48.5 ps, lnk4_flit[54] to u_port4/lnk_flit[54]; 4200 of 27579 endpoints miss
+            fail hold/func/TT, hold/shift/TT: -55.7 ps, 4200 endpoints
+            fail hold/func/FF, hold/shift/FF: -59.1 ps, 4200 endpoints
+
+So in ``signoff`` too the round met setup (+39.8 ps at func SS, the
+flow's figure) and left no pin over the transition limit, and the only hold misses are the 4,200 link inputs of the
+``tool:`` rows; the three scan connections no longer miss at TT or FF. The
+two rows under which nothing fails were removed from signoff/pending, and
+the hold rows now describe the link inputs alone. Clocks, the audits and
+the other groups were not run on this database; its clock nets are those
+of the first round, whose clocks check fails (above).
+
+The same command was run again with the new rows (``--out
+build/signoff/cxl_rx_r8e2_timing2``, -j 8, 29 min)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        36 of 42 items passed
+    SIGNOFF PARTIAL cxl_rx (not signed off): 2 passed; open: slack
+
+Each failing slack item is a link-input hold item under its ``tool:`` row.

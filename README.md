@@ -13,21 +13,25 @@ node of the register ring.
 The design is not signed off. The partition is: the full `signoff` runs of
 its third to sixth builds gave SIGNOFF PASS (runs/port_signoff.rst).
 The top was built again from synthesis on a replaced machine in its eighth
-routing run, on the partition's sixth build, and taken through its timing
-ECO, fill, GDS and views (runs/top_route.rst). Its ECO now repairs hold on
-paths from a partition into the top with 10 ps more margin, which closed
-the seventh run's flat hold miss at a crossing. After the ECO, setup misses
-by 22.5 ps at one SRAM read and core_clk hold at FF by up to 8.7 ps at three
-scan connections, in the flow's timing, in flat timing and in `signoff`.
-Flat timing also misses the core_clk insertion cap (628.0 ps at SS against
-590) and its skew limit (229.3 ps against 100); the clock tree trials in
-runs/top_cts.rst trace the spread to how the tree builder hangs the clock
-gates and balances the rest with delay buffers. `signoff` ran on the eighth
-run in parts (runs/top_signoff.rst): the functional, logic and layout
-groups and the timing group's slack and electrical checks have printed,
-routing, LVS and IR drop pass (0.55%), slew misses at two pins, and DRC of
-this GDS is not yet measured. No full run of the
-top has printed a verdict.
+routing run, on the partition's sixth build, and taken through two timing
+ECO rounds, fill, GDS and views (runs/top_route.rst). The first round
+repairs hold on paths from a partition into the top with 10 ps more margin;
+the second (top-route-8e2) repaired what the first round's detailed route
+left, and on its extraction, in flat timing of both levels and in
+`signoff`'s slack and electrical checks the top now meets setup (+39.8 ps
+at SS) and, but for the link inputs of the `tool:` rows (below), hold
+(+3.7 ps at FF), with no pin over the transition limit.
+The full `signoff` run of the top, on the database after the first round
+(top-signoff-5, runs/top_signoff.rst), is the first to print every check
+and a verdict, SIGNOFF FAIL: DRC, LVS, routing, IR drop, power, crossings
+and the functional and logic checks pass, slack and electrical are open
+under their pending rows, and the clocks check fails on port-register skew
+(76.4 ps against 62.5) and on clock-pin slew at TT (80.9 ps against 60), at
+pins that no pending row listed then and that signoff/pending now lists. Flat timing misses the core_clk insertion
+cap (627.8 ps at SS against 590) and its skew limit (228.6 ps against 100);
+the clock tree trials in runs/top_cts.rst trace the spread to how the tree
+builder hangs the clock gates and balances the rest with delay buffers, and
+the clocks misses share that cause.
 RTL, bench, protocol models and constraints are complete, and the
 RTL is frozen (see below).
 
@@ -43,27 +47,31 @@ RTL is frozen (see below).
 | partition size | 24,000 cells | 27,065 cells at depth 8 | runs/port_depth.rst |
 | partition outline | 3:2 at 58% | 103.302 x 68.850 um core, 57.7% placed, 62.5% routed | runs/port_route.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +22.9 ps, hold +5.1 ps | runs/port_signoff.rst, sixth build |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks fails (port-register skew, clock-pin slew at TT); slack and electrical open under pending rows; 26 checks pass | full `signoff` run, top-signoff-5, on the first ECO round |
 | lnk_clk insertion and skew | 350 ps, 80 ps | 173.8 ps, 46.8 ps at SS | runs/port_route.rst, sixth build |
 | partition share of core_clk insertion | about 100 ps | 90.3 to 130.8 ps at SS | runs/port_route.rst, sixth build |
 | hold buffers, partition | under 8% of cell area | 3.36% | runs/port_route.rst, sixth build |
 | SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst, sixth build |
 | partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst, sixth build |
-| top static IR drop | 2% (share of 2.5%) | 0.55% on VDD (3.83 mV), 0.52% on VSS (3.62 mV) | `signoff --only layout`, runs/top_signoff.rst, eighth run |
-| transition, top | 0.25 ns | 2 pins over at SS, up to 0.308 ns (u_port4/scan_in[5]) | `signoff --only timing`, runs/top_signoff.rst, eighth run |
+| top static IR drop | 2% (share of 2.5%) | 0.55% on VDD (3.83 mV), 0.52% on VSS (3.62 mV) | full `signoff` run, top-signoff-5 |
+| transition, top | 0.25 ns | 0 pins over after the second ECO round; 2 over before it, up to 0.308 ns (u_port4/scan_in[5]) | `signoff --only parasitics,slack,electrical`, top-signoff-6; full run, top-signoff-5 |
+| clock-pin slew at TT, top | 60 ps (sign-off's) | 72 of 11,077 pins over, up to 80.9 ps | full `signoff` run, top-signoff-5 |
+| port-register skew, top | 5% of the period, 62.5 ps (sign-off's) | 119 of 1,404 registers over at func SS, up to 76.4 ps | full `signoff` run, top-signoff-5 |
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -63.6 ps core_clk, +832.5 ps link clocks | runs/top_place.rst, fourth run |
 | top after clock tree | setup at SS, hold at SS and FF | +11.5 ps setup, +14.1 ps hold at SS, +3.2 ps hold at FF, estimated from placement | runs/top_cts.rst, third run |
-| top routed, flow's extraction, after the ECO | setup at SS, hold at SS and FF | -22.5 ps setup at SS (1 endpoint), +8.7 ps hold at SS, -8.7 ps hold at FF (core_clk, 3 endpoints; link clocks +10.6 ps or more); 0 router violations | runs/top_route.rst, eighth run |
-| top routed, flow's extraction, before the ECO | setup at SS, hold at SS and FF | +1.7 ps setup at SS, -24.0 ps hold at FF (core_clk, 25 endpoints; lnk1_clk -5.0 ps); 0 router violations | runs/top_route.rst, eighth run |
-| flat timing, func and shift | setup at SS, hold at SS and FF | -22.5 ps setup at SS (1 endpoint), -8.7 ps hold at FF (core_clk, 3 endpoints), link clocks met (hold +5.1 ps at FF) | runs/top_route.rst, eighth run |
-| core_clk insertion through the partitions | 590 ps | 628.0 ps at SS, 421.8 ps at FF: missed at SS | runs/top_route.rst, eighth run, flat timing |
-| core_clk skew, balanced sinks | 100 ps | 229.3 ps at SS, 160.4 ps at FF: missed | runs/top_route.rst, eighth run, flat timing |
-| lnk_clk insertion and skew, flat | 350 ps, 80 ps | 176.6 ps, 47.2 ps at SS | runs/top_route.rst, eighth run, flat timing |
-| hold buffers, top | under 10% of cell area | 7,153 buffers, 4.78% of the top's own cell area at FF | `make check-targets LEVEL=cxl_rx`, top-route-8 |
-| SLVT cells, top | under 25% | 3.18% (2,609 of 82,072 cells) | `make check-targets LEVEL=cxl_rx`, top-route-8 |
-| scan chains, top | every chain shifts, about 2,000 flops or fewer | 71 chains (64 in the partitions, 7 of the top's own, up to 1,735 flops), 0 of 64 bits wrong in each | `make scan-check LEVEL=cxl_rx` recipe, top-route-8 |
-| routing layers, top | signal and supply up to M7 | M7 and M7, nothing above | `make check-targets LEVEL=cxl_rx`, top-route-8 |
-| top utilization | reported, no limit | 8.71% of the core outside macros; 40.7% with the macros counted as cells | `make check-targets LEVEL=cxl_rx`, runs/top_route.rst, eighth run |
+| top routed, flow's extraction, after the second ECO round | setup at SS, hold at SS and FF | +39.8 ps setup at SS, +32.3 ps hold at SS, +3.7 ps hold at FF (core_clk; link clocks +10.6 ps or more); 0 router violations | runs/top_route.rst, top-route-8e2 |
+| top routed, flow's extraction, after the first ECO round | setup at SS, hold at SS and FF | -22.5 ps setup at SS (1 endpoint), +8.7 ps hold at SS, -8.7 ps hold at FF (core_clk, 3 endpoints; link clocks +10.6 ps or more); 0 router violations | runs/top_route.rst, eighth run |
+| top routed, flow's extraction, before the ECO rounds | setup at SS, hold at SS and FF | +1.7 ps setup at SS, -24.0 ps hold at FF (core_clk, 25 endpoints; lnk1_clk -5.0 ps); 0 router violations | runs/top_route.rst, eighth run |
+| flat timing, func and shift | setup at SS, hold at SS and FF | +39.8 ps setup at SS, +3.7 ps hold at FF (core_clk), link clocks met (hold +5.1 ps at FF) | runs/top_route.rst, top-route-8e2 |
+| core_clk insertion through the partitions | 590 ps | 627.8 ps at SS, 421.5 ps at FF: missed at SS | runs/top_route.rst, top-route-8e2, flat timing |
+| core_clk skew, balanced sinks | 100 ps | 228.6 ps at SS, 159.5 ps at FF: missed | runs/top_route.rst, top-route-8e2, flat timing |
+| lnk_clk insertion and skew, flat | 350 ps, 80 ps | 176.2 ps, 47.1 ps at SS | runs/top_route.rst, top-route-8e2, flat timing |
+| hold buffers, top | under 10% of cell area | 7,172 buffers, 4.79% of the top's own cell area at FF | `make check-targets` recipe, top-route-8e2 |
+| SLVT cells, top | under 25% | 3.26% (2,679 of 82,117 cells) | `make check-targets` recipe, top-route-8e2 |
+| scan chains, top | every chain shifts, about 2,000 flops or fewer | 71 chains (64 in the partitions, 7 of the top's own, up to 1,735 flops), 0 of 64 bits wrong in each | `make scan-check LEVEL=cxl_rx` recipe, top-route-8e2 |
+| routing layers, top | signal and supply up to M7 | M7 and M7, nothing above | `make check-targets` recipe, top-route-8e2 |
+| top utilization | reported, no limit | 8.72% of the core outside macros; 40.7% with the macros counted as cells | `make check-targets` recipe, runs/top_route.rst, top-route-8e2 |
 | top size | 20,000 cells | about 53,700 synthesized, 73,500 placed with buffers (11,077 flops) | runs/top_place.rst |
 
 The partition's figures in the runs records are the flow's own timing on
@@ -78,16 +86,13 @@ inside the partitions. The flow therefore leaves these inputs out of hold
 repair at the top, `signoff/pending` lists the item with a reason that starts
 with `tool:`, and the project's flat timing of both levels (`make -j2
 flat-timing`), which finds the registers, stands in for it. On the routed
-levels of the eighth routing run it found the link clocks' hold met, +5.1 ps at FF (runs/top_route.rst).
+levels of the eighth routing run after its second ECO round (top-route-8e2) it found the link clocks' hold met, +5.1 ps at FF (runs/top_route.rst).
 
-Not yet measured: a verdict of the top. The eighth run was judged by
-`signoff` in parts, which give no verdict (runs/top_signoff.rst); of those,
-the first decks run was stopped by the kernel for want of memory, and the
-second passed LVS but had not printed DRC when this was written, so DRC
-stands as measured on the seventh run's GDS, where it passed. The timing
-group's run had not printed clocks, sdc, constrained and exceptions when
-this was written. Routing passed at the
-top for the first time (0 opens, 0 shorts).
+Not yet measured: a full `signoff` run of the top after its second ECO
+round. Its slack and electrical checks ran on it (top-signoff-6); the
+other checks stand as the full run on the first round's database measured
+them, and the second round changed 107 cells and 305 nets of that database
+and no clock net.
 
 ## Known weaknesses
 
@@ -162,7 +167,7 @@ each stage. A stage is rebuilt only when the content of its inputs changes.
 | `make place LEVEL=cxl_rx_port` | synthesis, scan swap, floorplan and placement |
 | `make finish LEVEL=cxl_rx_port` | clock tree, global routing with its repairs (`groute`), detailed routing (`route`), the hold ECO on the routed database (`eco`), fill and GDS |
 | `make views LEVEL=cxl_rx_port` | LEF, GDS, netlist and one Liberty model a corner for the top |
-| `make views LEVEL=cxl_rx` | the top to GDS and views, on the partition's views |
+| `make views LEVEL=cxl_rx` | the top to GDS and views, on the partition's views, with a second ECO round on the first round's database (`eco2`) |
 | `make scan-check LEVEL=...` | shifts a pattern through every chain of the final netlist, the partitions' included at the top |
 | `make check-targets LEVEL=...` | hold-buffer and SLVT shares, layers, utilization and the partition's link clock tree on the routed database |
 | `make -j2 flat-timing` | both levels timed flat in OpenSTA, both modes at SS and FF, with `core_clk` insertion through the partitions |
