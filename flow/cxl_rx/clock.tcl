@@ -56,6 +56,13 @@ set clock_root_buffer BUFx16f
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# A leaf whose clock pins see more slew than this at SS on the estimated
+# wires is split in two (flow/stages/clock_tree.tcl). Sign-off holds clock
+# pins to 60 ps at TT; the estimate at SS read the worst head buffer's leaf
+# 60.2 ps at placement against 63.9 ps at TT on the global routes of the
+# ninth run (top-groute-9), so the bar at SS stands below 60 ps.
+set clock_leaf_slew 55
+
 # Each bank's SRAM clock driver is fed within this reach from an ungated
 # core_clk net that clocks no register or partition straight, first
 # estimated by the net's arrival, this much per um of wire and the driver's

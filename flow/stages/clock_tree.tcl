@@ -258,13 +258,21 @@ proc branch {feed first last depth} {
 }
 branch $centre_net 0 [expr {[llength $columns] - 1}] 1
 
-# Each column over the SRAM row also gets a north node one level earlier,
-# fed from the nearest repeater, for the gates with the deepest trees.
-foreach x $columns {
-  if {$x < $band_west || $x > $band_east} {
-    continue
+# Each column over the SRAM row also gets a north node, fed from the
+# nearest repeater, for the gates with the deepest trees. A feed longer than
+# clock_trunk_step gets a repeater of its own on the trunk line, as the
+# branches do; no region's taps hang on those repeaters.
+set north_feeds [lmap x $columns {
+  expr {$x < $band_west || $x > $band_east ? [continue] : [list $x [trunk_feed repeater $x $trunk_y]]}
+}]
+foreach pair $north_feeds {
+  lassign $pair x feed
+  lassign [location $feed] feed_x feed_y
+  if {abs($x - $feed_x) + abs($north_y - $feed_y) > [dbu $clock_trunk_step]} {
+    set feed [add_clock_buffer clock_trunk_[incr trunk_number] $clock_trunk_buffer $feed \
+      {*}[legal_spot [expr {int(($x + $feed_x) / 2)}] $trunk_y]]
+    dict set trunk_levels $feed north_repeater
   }
-  set feed [trunk_feed repeater $x $trunk_y]
   set net [add_clock_buffer clock_trunk_[incr trunk_number] $clock_trunk_buffer $feed $x $north_y]
   dict set trunk_levels $net north
 }
@@ -400,6 +408,72 @@ if {[info exists clone_nets]} {
   global_connect
 }
 estimate_parasitics -placement
+
+# LEAF SLEW
+# A buffered clock net whose clock pins see more than clock_leaf_slew at SS
+# on the estimated wires is split at the median of its sinks along its
+# wider side. Its driver moves to the centre of one half, and a copy of it,
+# fed from the same net, drives the other half from its centre, so that both
+# halves keep the leaf's latency.
+proc pin_slew {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+}
+proc centre {iterms} {
+  return [legal_spot [expr {int([mean [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]])}] \
+    [expr {int([mean [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]])}]]
+}
+# The timer computes slews only when asked for delays.
+proc leaf_slews {} {
+  sta::find_delays
+  set leaves {}
+  foreach net [$::block getNets] {
+    set driver [$net getFirstDriverInst]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue]}
+    }]
+    if {[llength $sinks]} {
+      lappend leaves [list $net $driver $sinks [tcl::mathfunc::max {*}[lmap iterm $sinks {pin_slew $iterm}]]]
+    }
+  }
+  return $leaves
+}
+set split 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set over [lmap leaf [leaf_slews] {expr {[lindex $leaf 3] > $clock_leaf_slew && [llength [lindex $leaf 2]] > 1 ? $leaf : [continue]}}]
+  if {![llength $over]} {
+    break
+  }
+  foreach leaf $over {
+    lassign $leaf net driver sinks worst
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap pair [lsort -integer -index 1 [lmap iterm $sinks {
+      list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+    }]] {lindex $pair 0}]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    set copy [add_clock_buffer clock_leaf_split_[incr split] [regsub {_ASAP7.*$} [[$driver getMaster] getName] {}] \
+      [[$driver findITerm A] getNet] {*}[centre $far]]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    $driver setLocation {*}[centre $near]
+    utl::info FLW 76 [format "Leaf %s split, %.1f ps of slew at SS: %d sinks kept, %d moved to %s" [$net getName] \
+      $worst [llength $near] [llength $far] [[$copy getFirstDriverInst] getName]]
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+set worst_leaf [lindex [lsort -real -decreasing -index 3 [leaf_slews]] 0]
+utl::info FLW 77 [format "%d leaf nets split for slew over %.1f ps at SS; the worst leaf, %s with %d sinks, has %.1f ps" \
+  $split $clock_leaf_slew [[lindex $worst_leaf 0] getName] [llength [lindex $worst_leaf 2]] [lindex $worst_leaf 3]]
 
 # REGISTERS
 # Each core_clk register by the tap above it
