@@ -37,6 +37,81 @@ proc endpoints_under {delay margin} {
     -endpoint_path_count 1]]
 }
 
+# CLOCK LEAVES ACROSS AN SRAM
+# The builder clusters a leaf's registers by distance alone, so a leaf can
+# have its driver on one side of an SRAM and sinks on the other. Its wire
+# then goes round the SRAM on the lower layers: on the tenth run's global
+# routes nine of bank 3's registers saw 110 ps of slew at TT against the 60 ps
+# limit. The sinks across an SRAM from their driver get a copy of the driver
+# at their centre, fed from the driver's own input net, so that only one pin
+# is reached round the SRAM. A driver left with no sink is removed.
+proc clock_leaves_across_srams {} {
+  set block [ord::get_db_block]
+  set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] &&
+    [[$inst getMaster] getName] ne "cxl_rx_port" ? [$inst getBBox] : [continue]}}]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstDriverInst]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set across 0
+      foreach box $srams {
+        if {min($x, $driver_x) < [$box xMin] && max($x, $driver_x) > [$box xMax] &&
+            (($y > [$box yMin] && $y < [$box yMax]) || ($driver_y > [$box yMin] && $driver_y < [$box yMax]))} {
+          set across 1
+        }
+      }
+      if {$across && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend far $iterm
+      } else {
+        incr near
+      }
+    }
+    if {[llength $far]} {
+      lappend leaves [list $net $driver $far $near]
+    }
+  }
+  return $leaves
+}
+
+proc move_clock_leaves {leaves} {
+  set block [ord::get_db_block]
+  set number 0
+  foreach leaf $leaves {
+    lassign $leaf net driver far near
+    set x [expr {int([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]] / [llength $far])}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]] / [llength $far])}]
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_sram_side_[incr number]]
+    set copy_net [odb::dbNet_create $block clock_sram_side_[set number]_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    utl::info FLW 83 [format "Clock leaf %s: %d sinks across an SRAM from its driver moved to %s" [$net getName] \
+      [llength $far] [$copy getName]]
+    if {!$near} {
+      [$driver findITerm A] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  return $number
+}
+
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 set slew_before [sta::max_slew_violation_count]
@@ -52,11 +127,17 @@ report_checks -path_delay max -slack_max $setup_margin -group_path_count 100 -fo
 # then setup without cloning gates or removing buffers, then hold, as in the
 # first round; only new and resized cells move, and only their nets and
 # their neighbours' are routed again.
-set repair [expr {($setup_before < 0 || $hold_before < 0 || $slew_before + $cap_before > 0) && $::env(ECO) ne "0"}]
+set leaves_across [clock_leaves_across_srams]
+set repair [expr {($setup_before < 0 || $hold_before < 0 || $slew_before + $cap_before > 0 || [llength $leaves_across])
+  && $::env(ECO) ne "0"}]
 set changed_cells 0
 if {$repair} {
   lassign [eco_snapshot] masters pins
   global_route -start_incremental
+  # The timer drops the extraction of each net whose pins change, so the
+  # repairs below see the moved leaves without their wires.
+  move_clock_leaves $leaves_across
+  utl::info FLW 84 "ECO round: [llength $leaves_across] clock leaves get a driver on the far side of an SRAM."
   if {$slew_before + $cap_before > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     set split [eco_split_long_wires SIGNAL]
