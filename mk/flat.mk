@@ -19,7 +19,7 @@ FLAT_VIEWS = TOP_SPEF=$(TOP_VIEWS)/cxl_rx.spef PARTITION_NETLIST=$(FLAT_PARTITIO
   PARTITION_SPEF=$(FLAT_PARTITION_VIEWS)/cxl_rx_port.spef
 FLAT_STA = $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
 
-.PHONY: flat-timing test-flat-timing test-flat-weak-root $(FLAT_SCHEDULE_TESTS)
+.PHONY: flat-timing test-flat-timing test-flat-weak-root $(FLAT_SCHEDULE_TESTS) schedule-table test-schedule-table
 
 # Each session records its exit status, so that every session runs whatever
 # another one finds. The target fails when any of them failed.
@@ -72,3 +72,23 @@ $(FLAT_SCHEDULE_TESTS): test-flat-schedule-%: tests/cases/skew_schedule_%.tcl $(
 	  SKEW_SCHEDULE=$< $(FLAT_STA) > $(FLAT)/schedule_$*/flat_timing.log 2>&1; then exit 1; fi
 	cat $(FLAT)/schedule_$*/summary.txt
 	grep -Eq "^$(FLAT_FAILS) .* FAIL$$" $(FLAT)/schedule_$*/summary.txt
+
+# SCHEDULE TABLE
+# The routed arrivals and the schedule's groups from the func sessions at SS
+# and FF, for doc/skew_schedule.rst. SCHEDULE_RUN names the run.
+SCHEDULE_TABLE := doc/skew_schedule_table.rst
+SCHEDULE_TABLE_PY = $(PYTHON) scripts/skew_schedule_table.py
+
+schedule-table: $(FLAT)/func_SS/status $(FLAT)/func_FF/status
+	test -n "$(SCHEDULE_RUN)"
+	$(SCHEDULE_TABLE_PY) $(SCHEDULE_RUN) $(FLAT)/func_SS $(FLAT)/func_FF $(SCHEDULE_TABLE)
+
+# A group whose path on one side is missing from the report must stop the
+# table.
+test-schedule-table: $(FLAT)/func_SS/status $(FLAT)/func_FF/status
+	rm -rf $(FLAT)/table_cut
+	mkdir -p $(FLAT)/table_cut
+	cp $(FLAT)/func_SS/summary.txt $(FLAT)/table_cut/
+	grep -v "out of: slack" $(FLAT)/func_SS/clocks.txt > $(FLAT)/table_cut/clocks.txt
+	test "$$(grep -c 'out of: slack' $(FLAT)/func_SS/clocks.txt)" -gt 0
+	if $(SCHEDULE_TABLE_PY) test $(FLAT)/table_cut $(FLAT)/func_FF $(FLAT)/table_cut/table.rst; then exit 1; fi

@@ -15,5 +15,5 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml --record --out $(SIGNOFF_OUT)/$$level || failed=1; \
 	  env -u BUILD $(MAKE) -k check-targets scan-check test-scan-check LEVEL=$$level THREADS=8 || failed=1; \
 	done; \
-	$(MAKE) -k test-check-targets flat-timing test-flat-timing xcheck test-xcheck THREADS=8 || failed=1; \
+	$(MAKE) -k test-check-targets flat-timing test-flat-timing test-schedule-table xcheck test-xcheck THREADS=8 || failed=1; \
 	exit $$failed

@@ -390,6 +390,26 @@ dict for {group entry} $schedule_groups {
     puts $clock_file "    no sink, so no offset is measured"
   }
 
+  # The worst path on each side of the group: into its sinks' cells and
+  # out of them, setup at SS and hold at FF. Without the offset its sinks
+  # would come at the balanced latency, which moves the slack into them by
+  # the offset one way and the slack out of them the other.
+  if {[llength $offsets]} {
+    set cells [get_cells -of_objects $sinks]
+    set delay [expr {$corner eq "FF" ? "min" : "max"}]
+    set sign [expr {$delay eq "max" ? -1 : 1}]
+    foreach {side arguments side_sign} [list into [list -to $cells] 1 "out of" [list -from $cells] -1] {
+      set path [lindex [find_timing_paths -path_delay $delay {*}$arguments -sort_by_slack] 0]
+      if {$path eq ""} {
+        stop "no $delay path $side the group $group"
+      }
+      set slack [get_property $path slack]
+      puts $clock_file [format "    %s %s: slack %+.1f ps, %+.1f ps without the offset, %s to %s" \
+        [expr {$delay eq "max" ? "setup" : "hold"}] $side $slack [expr {$slack + $sign * $side_sign * $measured}] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+
   set ports_in_group {}
   foreach pin $sinks {
     set name [plain_name [get_full_name [get_cells -of_objects $pin]]]
