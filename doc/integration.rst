@@ -1,14 +1,13 @@
 Integration notes
 =================
 
-``cxl_rx`` is delivered as one hard block of about 1,000 x 250 um at a request FIFO
-depth of 16 (the chosen depth and the final outline are in the run records). It
-contains its eight port partitions and sixteen SRAMs. The north edge faces the home
-agent and the south edge faces the eight port controllers and the write-data path.
-The ring ports are on the west edge and the scan ports on the west and east
-edges. Ports, formats, registers and ordering are specified in
-``doc/interface.rst``, and the port budgets and floorplan in
-``doc/specification.rst``.
+``cxl_rx`` is delivered as one hard block of 906.390 x 226.530 um at a request FIFO
+depth of 8. It contains its eight port partitions (105.462 x 71.010 um each) and
+sixteen SRAMs. The north edge faces the home agent and the south edge faces the
+eight port controllers and the write-data path. The ring ports are on the west edge
+and the scan ports on the west and east edges. Ports, formats, registers and
+ordering are specified in ``doc/interface.rst``, and the port budgets and floorplan
+in ``doc/specification.rst``.
 
 Instantiation
 -------------
@@ -27,6 +26,38 @@ north edge above the same partition.
 
 The neighbours' share of each port's timing is the outside budget given in the
 Port budgets section of ``doc/specification.rst``.
+
+Pins by edge
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - north, middle
+     - ``core_clk`` at the centre, with ``ha_req0_*``, ``ha_credit_return[0]``,
+       ``ha_trk_occ[63:0]`` and ``core_rst_n`` west of it, and ``ha_rx_ready``,
+       ``ha_trk_occ[127:64]``, ``ha_credit_return[1]`` and ``ha_req1_*`` east of it
+     - M5
+   * - north, above partition N
+     - ``ha_rspN_valid`` and ``ha_rspN_data``, lane by lane
+     - M5
+   * - south, in front of partition N
+     - ``lnkN_clk``, ``lnkN_rst_n``, ``lnkN_flit*``, ``lnkN_req_credit``,
+       ``lnkN_rx_ready`` and ``wdpN_*``, each on its partition pin's layer
+     - as the partition
+   * - west, from the partitions' top up
+     - ``scan_en``, the scan ports of chains 0 to 31 (partitions 0 to 3), 64 to 66
+       and 70, then ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``ring_in_*``
+       and ``ring_out_*``
+     - M4
+   * - east, from the partitions' top up
+     - the scan ports of chains 67 to 69 and 32 to 63 (partitions 4 to 7)
+     - M4
+
+The exact locations are in the LEF that ``make handoff`` writes.
 
 Clocks
 ------
@@ -58,6 +89,26 @@ Clocks
 The clocks are asynchronous to each other. The ``core_clk`` insertion limit matches
 the mesh stop and the home agent, so the chip balances its ``core_clk`` tree to our
 pin on that figure.
+
+``core_clk`` runs from the pin through a buffered H-tree to a tap in each region of
+the band and to each partition's ``core_clk`` pin, which is reached ahead of the
+band's registers by the partition's own insertion. The SRAM clock pins are the only
+scheduled sinks; the schedule, its paths and the routed arrivals are in
+``doc/skew_schedule.rst``. Every register on a port path is balanced.
+
+Link inputs' hold
+~~~~~~~~~~~~~~~~~
+
+The link inputs' budget counts from the mean arrival of ``lnkN_clk`` at the
+registers that take them, which sit inside partition N. At FF those registers are
+clocked about 80 to 112 ps after the ``lnkN_clk`` pin, so the partition's timing
+model asks about 53 ps of hold at its ``lnk_flit`` pins against the edge at the
+pin. The budget holds when the port controller launches ``lnkN_flit_valid`` and
+``lnkN_flit`` from flops whose clock arrives no earlier than the partition's link
+registers do, that is, when the chip balances the controller's launch flops to our
+``lnkN_clk`` pin plus the partition's link insertion. A controller clocked at our
+pin's time must instead hold its outputs for at least 53 ps at FF after its
+clock edge.
 
 Resets
 ------
@@ -216,3 +267,19 @@ Static IR drop inside the block is held within 2.5% per rail, measured from the 
 supply pins, with 3 mW per SRAM. The two levels add, so the share is 0.5% inside a
 partition and 2.0% at the top. The drop of the chip grid down to our M7 pins is not
 part of this budget and is held by the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - ``cxl_rx_port``
+     - 0.5%
+     - 0.28% at 8.13 mW
+     - port-signoff-5, the partition's sixth build
+   * - ``cxl_rx``
+     - 2.0%
+     - 0.55% on VDD and 0.52% on VSS
+     - top-signoff-5, the eighth routing run on the stock clock tree

@@ -407,7 +407,13 @@ its taps. Its parts are:
   other tap is fed from the trunk net, among the levels that its region allows and
   within 180 um, that brings the median of its registers nearest the partitions'
   flops. Gates with deep trees (head buffers, channels) take the north nodes, which
-  are fed one level earlier from the repeaters. No delay buffers are added.
+  are fed from the repeaters, each through a repeater of its own on the trunk line
+  since the feed runs about 150 um. No delay buffers are added.
+- A leaf whose clock pins see more than 55 ps of slew at SS on the estimated wires
+  is split in two, each half driven from its centre by a copy of the leaf's
+  buffer fed from the same net. The estimate runs a wire straight across an SRAM,
+  so the second ECO round gives a leaf's sinks that lie across an SRAM from their
+  driver a copy of the driver on their side.
 - Each bank's two SRAM clock pins share a BUFx16f driver between them, fed from the
   ungated ``core_clk`` net, among those that clock no register or partition
   straight, that brings them nearest their scheduled offset.
@@ -434,13 +440,14 @@ its taps. Its parts are:
    * - early offset allowed
      - 150 ps
 
-On the eighth placement, with estimated wires at SS and before timing repair, the
-trunk reaches the column nodes at about 310 ps, six BUFx16f stages of 40 to 60 ps
-each. The partitions' pins then come at 357 to 422 ps and their flops 90 to 131 ps
-later, and the band's registers at 415 to 551 ps, with a mean of 470 ps. The head
-buffers' and channels' registers are the earliest (415 to 476 ps), since the trunk
-has no level between the north nodes and the columns. Routed figures are in
-``runs/top_cts.rst`` and ``runs/top_route.rst``.
+On the placement of the tenth run, with estimated wires at SS and before timing
+repair (top-cts-11), the trunk reaches the column nodes at about 310 ps, six
+BUFx16f stages of 40 to 60 ps each. The partitions' pins then come at 356 to 405 ps
+and their flops 90 to 131 ps later, and the band's registers at 430 to 547 ps, with
+a mean of 477 ps. The head buffers' registers are the earliest (430 to 485 ps) and
+bank 3's the latest (533 to 547 ps), as its gate is fed over about 120 um from a
+branch node. Routed figures are in ``runs/top_cts.rst``, ``runs/top_route.rst``
+and ``doc/skew_schedule.rst``.
 
 The partition is closed against its own insertion of 90 to 131 ps, which the top's
 taps count in, since a partition built to other latency targets upsets the top's

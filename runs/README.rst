@@ -377,3 +377,21 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - not routed
      - not read
+   * - `top-cts-11 <top_cts.rst>`_
+     - cxl_rx
+     - designed tree with repeaters on the north feeds and leaves split for slew, repaired
+     - +11.8 / +671.5
+     - 0
+     - +4.4 (FF)
+     - not routed
+     - not routed
+     - 82,227 with partitions, 2,084 hold buffers
+   * - `top-groute-10 <top_route.rst>`_
+     - cxl_rx
+     - global route of top-cts-11 with its repairs; taken to detailed route
+     - +27.4 (bank 0 SRAM write data) / not read
+     - 0
+     - +8.5 (FF)
+     - 0
+     - not routed
+     - not read

@@ -629,3 +629,144 @@ Every one of the 56 over the limit is a channel register, up to 66.0 ps early. A
 FF none is over (mean 316.9 ps, 272.4 to 350.7 ps). The channels' gates need a
 trunk point about 20 ps later than the north nodes give. Clock-pin slew at TT and
 the routed arrivals have not been read for this tree.
+
+Tree on the ninth run's global routes
+-------------------------------------
+
+The ninth run's global routes (top-groute-9) were read in scratch sessions
+before any change, at one corner each:
+
+- Port registers at SS: 1,399, mean 468.6 ps, none over 62.5 ps from the mean. The
+  channels' registers came at 415.8 to 465.7 ps, the earliest 52.8 ps under the
+  mean. The routed tree is about 25 ps faster than the estimate at placement, as
+  the trunk's wide wires run on M5 to M7.
+- Clock-pin slew at TT: 17 of 11,105 pins over 60 ps. Nine are bank 3's
+  ``word`` registers at 91 to 93 ps, on one leaf of ten pins that lies in the
+  channel between two SRAMs; the others are a leaf of the credit manager
+  (``tracker_ok``, 64.7 ps), spread over 100 um, and two leaves of the head
+  buffers 0 and 4 (60.0 to 63.9 ps).
+- SRAM write data at SS: bank 6's worst path (-59.6 ps) starts at an input
+  buffer's ``buffer_empty_reg`` and runs through the write arbiter and a fanout
+  tree of three placement buffers to the bank's write-data multiplexers. After
+  the hold buffers and the incremental route, one net of that tree
+  (``net30832``, a BUFx5 with 17 loads up to 52 um away) carried 114.1 ps of wire
+  delay and 345.5 ps of slew at its far end. The OCV derate adds about 45 ps,
+  since the launching register and the SRAM hang on opposite halves of the
+  H-tree below the centre buffer. Banks 0 and 1 miss for the same path (-35.1 and
+  -3.9 ps); their read paths have 186 to 194 ps of setup and bank 6's 56.5 ps.
+
+Trials on the ninth placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - top registers
+     - outcome
+   * - cts10
+     - north nodes fed from the branch1 nodes
+     - not read
+     - the north taps' inputs came 108 ps later and the balanced latency rose
+       from 475 to 538 ps, as the branch1 nodes took the north nodes' load;
+       rejected
+   * - cts11
+     - a repeater on each north node's feed longer than 150 um
+     - 430 to 547 ps
+     - channels 461 to 484 ps; the head buffers' southern tap took the new
+       repeater (440 to 475 ps)
+   * - cts12
+     - no tap on the north feeds' repeaters; leaves over 70 ps at SS split
+     - 430 to 547 ps
+     - head buffers 430 to 493 ps, channels 446 to 470 ps; the slews read for
+       the split were stale (cloned gates' leaves at 351 ps, 10 ps in fact)
+   * - cts13
+     - leaves over 55 ps at SS split
+     - not read
+     - 46 splits on stale slews; rejected
+   * - cts14
+     - the timer's delays brought up to date before the slews are read
+     - 430 to 547 ps
+     - 7 leaves split (head buffers, a channel, the credit manager); taken
+   * - cts15
+     - sinks across an SRAM from their leaf's driver get a driver on their side
+     - not read
+     - 28 leaves split and 16 drivers moved; on a global route no clock pin over
+       53.7 ps at TT; taken into the second ECO round instead (below)
+
+Each north node's feed from its repeater runs about 150 um (some 100 um up
+across the SRAM row and 55 to 60 um along the trunk line), so by the trunk's own
+rule it gets a repeater, which brings the north nodes one stage later. The
+repeaters on those feeds stand on the trunk line and feed only the north nodes.
+
+The leaf step (``clock_leaf_slew``, 55 ps at SS) splits a leaf at the median of
+its sinks along its wider side, with a copy of its driver fed from the same net,
+so that both halves keep the leaf's latency. In cts14 it split seven leaves. The
+worst leaf left has one register at 64.0 ps, on a net of the head buffer 7's tree
+that also drives buffers, so a split does not serve it.
+
+Eleventh clock tree stage
+-------------------------
+
+.. image:: img/top_clock_r11.png
+   :width: 600
+
+``make groute LEVEL=cxl_rx THREADS=8 ECO=1`` at commit f5c91bb ran floorplan
+and placement again (placement came out as before) and the clock tree stage
+(top-cts-11), with the arrivals of cts14::
+
+    [INFO FLW-0077] 7 leaf nets split for slew over 55.0 ps at SS; the worst leaf, clknet_2_0__leaf_u_queues\/g_head\[7\].u_head\/gated_clk with 1 sinks, has 64.0 ps
+    [INFO FLW-0068] Tap points, pass 2: target 486.1 ps at SS
+    [INFO FLW-0063] Balanced latency at SS: 476.7 ps over 10411 registers
+
+Before repair, on estimated wires at SS, the registers came at 430 to 547 ps
+(418 to 557 ps in top-cts-10). The head buffers' registers are the earliest (430
+to 485 ps) and bank 3's the latest (533 to 547 ps), since its gate is fed over
+about 120 um from a branch node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-cts-10
+     - top-cts-11
+   * - ``core_clk`` setup WNS at SS
+     - +11.1 ps
+     - +11.8 ps
+   * - ``core_clk`` hold WNS at SS / FF
+     - +16.2 / +4.4 ps
+     - +16.6 / +4.4 ps
+   * - latest ``core_clk`` sink at SS / FF
+     - 539.7 / 359.8 ps
+     - 529.9 / 355.2 ps
+   * - hold buffers
+     - 2,273
+     - 2,084
+   * - gate enable, worst setup at SS / hold at FF
+     - +17.2 / +119.2 ps
+     - +16.6 (``u_channel1``) / +117.4 ps
+
+On the global routes of the tenth run (top-groute-10, runs/top_route.rst) the
+1,399 port registers at SS have a mean of 463.9 ps and none is over 62.5 ps from
+it. The earliest is the credit manager's ``occupancy[106]_reg`` (429.0 ps, 34.9 ps
+under the mean), and the channels' come at 437.9 to 466.7 ps.
+
+Clock-pin slew at TT on those routes: 18 of 11,105 pins over 60 ps. Seventeen are
+bank 3's ``word`` registers, 9 at 108 to 110 ps and 8 at 67 to 69 ps, and one is a
+head buffer's (61.9 ps). The first leaf's driver stands in the pin channel of bank
+3, and its nine registers in the 4.3 um gap east of the bank's low SRAM. The
+estimate at placement runs the wire straight across the SRAM; the global router
+takes it on M2 and M3 round the SRAM's north end, about 75 um. The split by slew
+cannot see this, as the estimate is short.
+
+A rule for such leaves was tried in the tree stage (cts15): a leaf's sinks across
+an SRAM from their driver get a copy of the driver at their centre, or the driver
+moves there when no sink stays on its side. It found 44 leaves, among them eight
+of bank 3 and five of bank 0, and on a global route of cts15's tree (one TT
+session, no repair) no clock pin was over 53.7 ps, bank 3's ``word[95]_reg`` at
+9.8 ps. The tenth run was by then in detailed routing, so the same rule was put
+into its second ECO round (``flow/stages/eco2.tcl``, commit 3b88008), where the
+copy is fed from the driver's own input net; in a scratch session on
+top-groute-10 it found and moved 43 leaves. The tree stage keeps the split by
+slew alone until the next rebuild of the top.

@@ -1130,3 +1130,44 @@ is 59.6 ps short, so the run did not go on to detailed routing. The next run nee
 bank 6's write data path and its SRAM offset worked out on both sides (the read
 path into ``uncorrected_reg`` had +19.0 ps after the tree), and the channels'
 gates a later trunk point (runs/top_cts.rst, tenth clock tree stage).
+
+Tenth run, global route
+-----------------------
+
+``make groute LEVEL=cxl_rx THREADS=8 ECO=1`` at commit f5c91bb routed top-cts-11
+globally (top-groute-10) in 40 minutes. The first routing needed 22 of its 50
+extra iterations and then had no overflow on any layer (13.9% of the resources
+used, M2 20.8%, M7 3.0%). The repairs at global route:
+
+- slew: 397 buffers on 210 nets, 22 cells resized;
+- setup: from -113.3 ps (493 endpoints, an input buffer's ``buffer_empty_reg``)
+  to +41.1 ps, with 53 buffers and 298 cells resized, 245 of them to another Vt;
+- hold: 428 buffers, and +8.5 ps at FF after the incremental route.
+
+The stage's end report, after the hold buffers and the incremental route::
+
+    u_queues/g_bank[0].u_bank/u_sram_low/u_ram/wd_in[44] (fakeram_256x64) 1607.45 1580.06   27.39 (MET)
+    u_queues/g_head[1].u_head/entry[0][419]_reg/D (SDFHx1_ASAP7_75t_L)  269.96  278.49    8.53 (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-groute-9
+     - top-groute-10
+   * - overflow
+     - 0
+     - 0
+   * - setup WNS at SS before / after repair / at the end
+     - -77.4 / +40.0 / -59.6 ps
+     - -113.3 / +41.1 / +27.4 ps
+   * - hold WNS at FF at the end
+     - +5.1 ps
+     - +8.5 ps
+   * - hold buffers at global route
+     - 314
+     - 428
+
+In the ninth run the end's miss was bank 6's write data, whose fanout net lost
+114 ps to a longer route after the hold buffers (runs/top_cts.rst). This time no
+endpoint misses at the end, so the run went on to detailed routing.
