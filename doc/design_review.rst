@@ -232,8 +232,9 @@ carry the fixes; routed figures are not in yet.
        so that the response stage over column 2 reaches a branch node. The head
        buffers' and channels' gates stay on the north nodes, since the trunk has
        no level between them and the columns.
-     - cts9, top-cts-10; flat timing on the routed top
-     - open: 418 to 557 ps in cts9 (139 ps)
+     - cts9, top-cts-10, top-cts-11; flat timing on the routed top
+     - open: 418 to 557 ps in cts9 (139 ps); 430 to 547 ps in top-cts-11
+       (117 ps), with a repeater on each north node's feed
    * - T3
      - ``u_rsp2``'s 132 port registers sat +70.2 to +74.0 ps from the port
        registers' mean at SS (cts8); ``ha_trk_occ`` hold was -99.2 ps at FF
@@ -241,9 +242,11 @@ carry the fixes; routed figures are not in yet.
      - high
      - The 180 um reach puts ``u_rsp2`` on a branch node (522.9 ps median in
        cts9); the flow's hold repair covers the inputs.
-     - cts9; ``signoff`` clocks check on the routed top
-     - open: the channels' registers are now the farthest, about 68 ps early at SS
-       in cts9
+     - cts9, top-groute-10; ``signoff`` clocks check on the routed top
+     - open until routed: the channels' registers were the farthest, about 68 ps
+       early at SS in cts9; on top-groute-10's global routes none of the 1,399
+       port registers is over 62.5 ps from the mean at SS, the earliest 34.9 ps
+       under it
    * - T4
      - ``u_channel1``'s gate enable missed its clock-gating setup by 22.8 ps
        before repair (cts8), as the gate is clocked 254 ps ahead of the
@@ -267,8 +270,10 @@ carry the fixes; routed figures are not in yet.
        tree, 205 to 228 ps of slew at TT.
      - medium
      - Each clone gets a tap and a local tree from a second call of the builder.
-     - cts9 (clones' registers 502 to 508 ps)
-     - slew not yet read at TT
+     - cts9 (clones' registers 502 to 508 ps); top-groute-10
+     - on top-groute-10's global routes, no clock pin of a clone's registers is
+       among the 18 over 60 ps at TT, all of which lie on bank 3's and a head
+       buffer's leaves
    * - T7
      - SRAM offsets missed the +30 ps plan by up to 30 ps, and two SRAM drivers
        hung on a partition's pin net through 143 um of wire.
