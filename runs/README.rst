@@ -152,6 +152,24 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0 router violations
      - 4,418
+   * - `port-route-7 <port_route.rst>`_
+     - cxl_rx_port
+     - seventh build, on a replaced machine of 15 cores: detailed route, fill, GDS, views; equal to port-route-5
+     - +24.4 / +435.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 4,418
+   * - `port-signoff-6 <port_signoff.rst>`_
+     - cxl_rx_port
+     - full sign-off of port-route-7 (signoff 1.6d): SIGNOFF PASS
+     - +24.4 (worst)
+     - 0
+     - +5.1 (worst)
+     - 0
+     - 0 router violations
+     - 4,419
    * - `top-place-1 <top_place.rst>`_
      - cxl_rx
      - detailed placement

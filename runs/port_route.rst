@@ -222,3 +222,23 @@ The ECO stage found nothing to do. Of the three builds on replaced machines
 at eight threads, the fourth and sixth agree and the fifth differs by one
 cell; what differs between those machines was not traced. The top's eighth
 run stands on this build's views.
+
+Seventh build
+-------------
+
+The build machine was replaced again, now one of 15 cores, and ``make views
+LEVEL=cxl_rx_port THREADS=8`` rebuilt the partition from the committed files
+into an empty ``build/`` in 25 minutes (port-route-7). The final stage's
+report gave the fifth build's figures to the tenth of a picosecond: setup
++24.4 ps on ``core_clk`` and +435.0 ps on ``lnk_clk`` at SS, hold +7.4 ps
+(core_clk) and +5.1 ps (lnk_clk) at FF, insertion 90.2 to 130.4 ps
+(core_clk) and 126.3 to 172.6 ps (lnk_clk) at SS, 30,450 cells, 2,039 hold
+buffers (3.36%), 164 SLVT cells (0.5%), 4,418.5 um2 and 62.5% utilization.
+The ECO stage found nothing to do. A make call with ``THREADS=4`` on the
+same build then ran placement, the clock tree and global routing again at
+four threads, since the thread count is part of those stages' stamps; it was
+stopped in detailed routing, and ``make views LEVEL=cxl_rx_port THREADS=8``
+ran the stages again from placement. Its routed and final databases and every
+view came out byte for byte as the first time (md5 sums compared), so the
+build repeats exactly at eight threads on this machine. The top's eleventh
+run stands on this build's views.

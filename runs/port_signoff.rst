@@ -139,3 +139,26 @@ equal the fourth build's run: setup +22.9 ps, hold +5.1 ps (5.075), 8.128 mW,
 Static IR drop was 0.28% on VDD (1.94 mV) and 0.20% on VSS (1.41 mV), both at
 ``clkbuf_1_1__f_core_clk``. The mutant run lists the same three survivors
 as before (README, "Known weaknesses").
+
+Seventh build
+-------------
+
+``signoff run signoff/cxl_rx_port.toml --record --out
+build/signoff/cxl_rx_port`` (signoff 1.6d) ran in full on the seventh build
+(port-signoff-6, runs/port_route.rst) beside the top's first stages, and gave
+SIGNOFF PASS in 8 minutes: 27 checks passed, and frozen, macros, antenna,
+rebuilt, levels, faults and record had nothing to judge::
+
+    SIGNOFF PASS cxl_rx_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +24.4 ps at SS, hold +5.1 ps at FF (5.095), 8.127 mW,
+4,418.53 um2 of cells and 137,903 um of wire; ``runs/signoff.csv`` took
+them. Static IR drop was 0.28% (1.94 mV). ``make check-targets`` on the same
+build gave 3.36% hold buffers at FF, 0.54% SLVT cells, no signal or supply
+shape above M6, and ``lnk_clk`` insertion 172.6 ps and skew 46.3 ps at SS.
+The first scan-shift check was cut off by the rebuild that its make call
+started (runs/port_route.rst, "Seventh build"). ``make scan-check
+test-scan-check LEVEL=cxl_rx_port THREADS=8`` on the rebuilt, identical
+build then shifted 256 bits through each of the 8 chains (623 to 751 flops)
+with no bit wrong, and failed as it should on the netlist with its first
+scan input tied low (121 of 256 bits wrong on chain 7).

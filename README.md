@@ -11,7 +11,7 @@ node of the register ring.
 ![Partition after routing and fill](runs/img/port_final_r3.png)
 
 The design is not signed off. The partition is: the full `signoff` runs of
-its third to sixth builds gave SIGNOFF PASS (runs/port_signoff.rst).
+its third to seventh builds gave SIGNOFF PASS (runs/port_signoff.rst).
 The top's last routed build is its eighth routing run, on the partition's
 sixth build, with two timing ECO rounds, fill, GDS and views
 (runs/top_route.rst). On the second round's extraction (top-route-8e2), in
@@ -55,13 +55,13 @@ the RTL is frozen (see below).
 | mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | runs/port_signoff.rst, third build |
 | partition size | 24,000 cells | 27,065 cells at depth 8 | runs/port_depth.rst |
 | partition outline | 3:2 at 58% | 103.302 x 68.850 um core, 57.7% placed, 62.5% routed | runs/port_route.rst |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +22.9 ps, hold +5.1 ps | runs/port_signoff.rst, sixth build |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +24.4 ps, hold +5.1 ps | runs/port_signoff.rst, seventh build (port-signoff-6) |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks fails (port-register skew, clock-pin slew at TT); slack and electrical open under pending rows; 26 checks pass | full `signoff` run, top-signoff-5, on the first ECO round |
-| lnk_clk insertion and skew | 350 ps, 80 ps | 173.8 ps, 46.8 ps at SS | runs/port_route.rst, sixth build |
-| partition share of core_clk insertion | about 100 ps | 90.3 to 130.8 ps at SS | runs/port_route.rst, sixth build |
-| hold buffers, partition | under 8% of cell area | 3.36% | runs/port_route.rst, sixth build |
-| SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst, sixth build |
-| partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst, sixth build |
+| lnk_clk insertion and skew | 350 ps, 80 ps | 172.6 ps, 46.3 ps at SS | runs/port_route.rst, seventh build (port-route-7) |
+| partition share of core_clk insertion | about 100 ps | 90.2 to 130.4 ps at SS | runs/port_route.rst, seventh build (port-route-7) |
+| hold buffers, partition | under 8% of cell area | 3.36% | runs/port_route.rst, seventh build (port-route-7) |
+| SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst, seventh build (port-route-7) |
+| partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst, seventh build (port-signoff-6) |
 | top static IR drop | 2% (share of 2.5%) | 0.55% on VDD (3.83 mV), 0.52% on VSS (3.62 mV) | full `signoff` run, top-signoff-5 |
 | transition, top | 0.25 ns | 0 pins over after the second ECO round; 2 over before it, up to 0.308 ns (u_port4/scan_in[5]) | `signoff --only parasitics,slack,electrical`, top-signoff-6; full run, top-signoff-5 |
 | clock-pin slew at TT, top | 60 ps (sign-off's) | 72 of 11,077 pins over, up to 80.9 ps | full `signoff` run, top-signoff-5 |
