@@ -770,3 +770,45 @@ into its second ECO round (``flow/stages/eco2.tcl``, commit 3b88008), where the
 copy is fed from the driver's own input net; in a scratch session on
 top-groute-10 it found and moved 43 leaves. The tree stage keeps the split by
 slew alone until the next rebuild of the top.
+
+Twelfth clock tree stage
+------------------------
+
+On the replaced machine, ``make views LEVEL=cxl_rx THREADS=8 ECO=1`` at commit
+9ee1572 rebuilt the top on the partition's seventh build (port-route-7) into an
+empty ``build/``: synthesis, floorplan and placement, and the clock tree stage
+(top-cts-12) in 10 minutes. The tree script is the eleventh stage's, so the
+rule for sinks across an SRAM stays in the second ECO round. The stage's lines::
+
+    [INFO FLW-0077] 4 leaf nets split for slew over 55.0 ps at SS; the worst leaf, clknet_leaf_24_u_queues\/g_head\[4\].u_head\/gated_clk with 20 sinks, has 53.6 ps
+    [INFO FLW-0068] Tap points, pass 2: target 486.1 ps at SS
+    [INFO FLW-0063] Balanced latency at SS: 476.5 ps over 10411 registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-cts-11
+     - top-cts-12
+   * - ``core_clk`` setup WNS at SS
+     - +11.8 ps
+     - +11.9 ps
+   * - ``core_clk`` hold WNS at SS / FF
+     - +16.6 / +4.4 ps
+     - +17.7 / +2.4 ps
+   * - latest ``core_clk`` sink at SS / FF
+     - 529.9 / 355.2 ps
+     - 529.8 / 355.2 ps
+   * - hold buffers
+     - 2,084
+     - 2,090 (0.19% of cell area)
+   * - gate enable, worst setup at SS / hold at FF
+     - +16.6 (``u_channel1``) / +117.4 ps
+     - +17.3 (``u_channel1``) / +117.0 ps (``u_rsp5``)
+   * - cell area, taps and end caps included
+     - 82,227 um2
+     - 82,227.5 um2
+
+The worst setup paths after the stage end at SRAM write data (+11.9 ps, bank 0
+``wd_in[16]`` from ``u_control/tail[0][1]_reg``). Figures are from
+``build/cxl_rx/reports/4_cts_summary.txt`` and ``4_cts_clock_gates.txt``.
