@@ -118,9 +118,11 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 # ECO
 # The rails along the macros' halo edges are connected to the grid, and
 # slew, capacitance, setup and hold misses left on the routed database are
-# repaired there; with ECO=0 only the grid is repaired.
+# repaired there; with ECO=0 only the grid is repaired. A non-default rule
+# whose width left Rect Only violations in the route's DRC report takes the
+# layer's own width there, and its nets are routed again.
 $(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(BUILD)/5_route.spef flow/stages/eco.tcl flow/stages/eco_wires.tcl flow/stages/edge_rails.tcl \
+	@$(STAMP) $@ $< $(BUILD)/5_route.spef $(BUILD)/reports/5_route_drc.rpt flow/stages/eco.tcl flow/stages/eco_wires.tcl flow/stages/edge_rails.tcl \
 	  scripts/layout_image.py $(FLOW_LIB) \
 	  $(SETUP) $(SDC) $(ECO_ACCESS) --set THREADS=$(THREADS) --set ECO=$(ECO)
 

@@ -29,6 +29,84 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 utl::info FLW 53 "Renamed $renamed cloned instances and nets."
 
+# RULE WIDTHS
+# A layer's width table (LEF58_WIDTHTABLE) lists the only widths that its
+# wires may take, and its RECTONLY rule lets no shape but a rectangle stand.
+# A wire of a non-default rule whose width is not in the table cannot meet
+# a via or a wire of the layer's own width without a shape that is not a
+# rectangle, so the detailed route leaves a Rect Only violation there on
+# every try (the clock trunk's double width on M5, 0.048 um, where the table
+# allows 0.024 and 0.12 um). The route's DRC report names the nets: a rule
+# that such nets carry gets the layer's own width on the violation's layer,
+# its spacing kept, and every net of that rule is routed again. Returns the
+# names of those nets.
+proc eco_rule_widths {drc_file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  if {![file exists $drc_file]} {
+    utl::error FLW 85 "Rule widths: $drc_file does not exist."
+  }
+  set channel [open $drc_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set type ""
+  set nets {}
+  set violations 0
+  set boxes 0
+  set found [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*violation type: (.*)$} $line -> type]} {
+      set nets {}
+      incr violations
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap token [regexp -all -inline {net:\S+} $sources] {string range $token 4 end}]
+    } elseif {[regexp {^\s*bbox = .* on Layer (\S+)$} $line -> layer_name]} {
+      incr boxes
+      if {$type eq "Rect Only"} {
+        foreach name $nets {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            utl::error FLW 86 "Rule widths: net $name of $drc_file is not in the database."
+          }
+          set rule [$net getNonDefaultRule]
+          if {$rule ne "NULL"} {
+            dict incr found [list [$rule getName] $layer_name]
+          }
+        }
+      }
+    } elseif {[string trim $line] ne ""} {
+      utl::error FLW 87 "Rule widths: a line of $drc_file is not understood: $line"
+    }
+  }
+  if {$boxes != $violations} {
+    utl::error FLW 87 "Rule widths: $drc_file has $violations violations but $boxes boxes."
+  }
+  set rules [dict create]
+  dict for {key count} $found {
+    lassign $key rule_name layer_name
+    set rule [$block findNonDefaultRule $rule_name]
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    set width [$layer_rule getWidth]
+    if {$width == [$layer getWidth]} {
+      utl::warn FLW 88 "Rule widths: $count Rect Only violations on nets of rule $rule_name on $layer_name, whose width there is the layer's own; left."
+      continue
+    }
+    $layer_rule setWidth [$layer getWidth]
+    dict set rules $rule_name 1
+    utl::info FLW 89 "Rule widths: $count Rect Only violations on nets of rule $rule_name on $layer_name; its width there goes from [ord::dbu_to_microns $width] to [ord::dbu_to_microns [$layer getWidth]] um, its spacing [ord::dbu_to_microns [$layer_rule getSpacing]] um stays."
+  }
+  set names {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [dict exists $rules [$rule getName]]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set rule_nets [eco_rule_widths $reports/5_route_drc.rpt]
+
 # TIMING ON THE ROUTED DATABASE
 # The route stage's extraction is read at both corners. The SDC is read
 # again after it, so that the port budgets count from the routed arrivals.
@@ -254,7 +332,7 @@ foreach {name default} {eco_slew_margin 20 eco_cap_margin 10} {
 }
 set electrical_before [expr {$slew_before + $cap_before}]
 set repair [expr {($hold_before < 0 || $setup_before < 0 || $electrical_before > 0) && $::env(ECO) ne "0"}]
-set wired $grid_patched
+set wired [expr {$grid_patched || [llength $rule_nets]}]
 set swaps 0
 set setup_swapped $setup_before
 set hold_swapped $hold_before
@@ -300,6 +378,13 @@ if {$wired} {
   # log), have their nets routed again from the start too.
   set touched [eco_strip_wires $old_pins $resized $changed $build/5_2_eco_access.txt]
   utl::info FLW 51 "Timing ECO: $touched nets to route again."
+  foreach name $rule_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 97 "Rule widths: [llength $rule_nets] nets of the changed rules to route again."
   eco_route 5_2_eco
 } elseif {$repair} {
   utl::info FLW 58 "Timing ECO: $swaps flavor swaps, no wire changed."
@@ -325,6 +410,7 @@ if {$repair || $wired} {
   puts $summary "slew and capacitance violations before the ECO: $slew_before and $cap_before; after it: [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count]"
   puts $summary "flavor swaps: $swaps cells, then worst setup [format %.1f $setup_swapped] ps, worst hold [format %.1f $hold_swapped] ps"
   puts $summary "grid repair: $grid_patched straps extended onto the rails along halo edges"
+  puts $summary "rule widths: [llength $rule_nets] nets routed again under a rule whose width was off its layer's table"
   if {$wired} {
     puts $summary "detailed route at $::env(THREADS) threads, [drt::detailed_route_num_drvs] DRC violations"
   } else {
