@@ -394,7 +394,12 @@ its taps. Its parts are:
   each branch longer than 150 um, ends over each partition's ``core_clk`` pin. Each
   column over the SRAM row gets a second node north of the row. The trunk nets carry
   a rule of twice the width and spacing on M5 to M7, and clock wires are estimated
-  on M6.
+  on M6. Twice M5's width, 0.048 um, is not in that layer's width table (0.024,
+  0.12 um and up), and the detailed route leaves a Rect Only violation wherever
+  such a wire meets a via; the first ECO round therefore gives the rule M5's own
+  width, keeps its double spacing, and routes the trunk nets again. M6 and M7 keep
+  0.064 um, which is not in their tables either (0.032, 0.16 um and up), but the
+  router flagged no violation there in the eleventh run.
 - Every ``core_clk`` sink is found by query and sorted into a region by instance
   name: partitions, head buffers' gates, channels' gates, banks' gates, response
   stages' gates, input buffers and crossbar, credit manager, the core side of the
