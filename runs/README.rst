@@ -406,10 +406,28 @@ estimated from placement. Area is the standard-cell area without taps.
      - 82,227 with partitions, 2,084 hold buffers
    * - `top-groute-10 <top_route.rst>`_
      - cxl_rx
-     - global route of top-cts-11 with its repairs; taken to detailed route
+     - global route of top-cts-11 with its repairs; taken to detailed route, which the machine's replacement ended
      - +27.4 (bank 0 SRAM write data) / not read
      - 0
      - +8.5 (FF)
+     - 0
+     - not routed
+     - not read
+   * - `top-cts-12 <top_cts.rst>`_
+     - cxl_rx
+     - eleventh run, on a replaced machine and the partition's seventh build: designed tree as top-cts-11, repaired
+     - +11.9 / +671.0
+     - 0
+     - +2.4 (FF)
+     - not routed
+     - not routed
+     - 82,228
+   * - `top-groute-11 <top_route.rst>`_
+     - cxl_rx
+     - global route of top-cts-12 with its repairs; taken to detailed route with one setup miss
+     - -17.8 (bank 1 SRAM write data) / not read
+     - not read
+     - +8.1 (FF)
      - 0
      - not routed
      - not read

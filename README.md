@@ -31,18 +31,25 @@ The flow now builds the top's core_clk tree by script
 pin to each partition's column, region taps fed from the trunk level that
 matches their depth, each clock gate at its registers, no delay buffers,
 leaves split where their clock pins' slew runs high, and the SRAM clock pins
-on the skew schedule (`flow/cxl_rx/skew_schedule.tcl`). The tenth run has
-taken it through the clock tree stage (top-cts-11: latest sink 529.9 ps at
-SS, setup +11.8 ps, hold +4.4 ps at FF, estimated from placement) and global
-routing (top-groute-10: no overflow, setup +27.4 ps, hold +8.5 ps,
-runs/top_route.rst), and is in detailed routing. On its global routes no port
-register is over 62.5 ps from the mean at SS, but 18 clock pins were over
-60 ps of slew at TT, 17 of them bank 3's registers across an SRAM from their
-leaf's driver; the second ECO round now moves such sinks to a driver of
-their own. No routed, extracted or signed-off figure of the designed tree
-exists yet, so every routed figure below is still the eighth run's on the
-stock tree. RTL, bench, protocol models and constraints are complete, and
-the RTL is frozen (see below).
+on the skew schedule (`flow/cxl_rx/skew_schedule.tcl`, doc/skew_schedule.rst).
+The build machine was replaced, and the eleventh run rebuilt both levels
+from the committed files: the partition's seventh build signs off again
+(port-signoff-6), and the top has been through the clock tree stage
+(top-cts-12: latest sink 529.8 ps at SS, setup +11.9 ps, hold +2.4 ps at FF,
+estimated from placement) and global routing (top-groute-11: no overflow,
+one write-data miss of -17.8 ps that the first ECO round is to repair,
+runs/top_route.rst), and was in detailed routing when these figures were
+written. Its detailed route converges slowly for a known cause: the trunk's
+rule doubles M5's width to 0.048 um, which M5's width table does not allow,
+and every joint of such a wire with a via breaks the layer's rectangle-only
+rule; the first ECO round now gives that rule M5's own width and routes the
+trunk again. On the global routes 17 clock pins, all bank 3's registers
+across an SRAM from their leaf's driver, are over 60 ps of slew at TT; the
+second ECO round moves such sinks to a driver of their own. No routed,
+extracted or signed-off figure of the designed tree exists yet, so every
+routed figure below is still the eighth run's on the stock tree. RTL, bench,
+protocol models and constraints are complete, and the RTL is frozen (see
+below).
 
 ## Targets and results
 
@@ -68,9 +75,9 @@ the RTL is frozen (see below).
 | port-register skew, top | 5% of the period, 62.5 ps (sign-off's) | 119 of 1,404 registers over at func SS, up to 76.4 ps | full `signoff` run, top-signoff-5 |
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -63.6 ps core_clk, +832.5 ps link clocks | runs/top_place.rst, fourth run |
-| top after clock tree, designed tree | setup at SS, hold at SS and FF | +11.8 ps setup, +16.6 ps hold at SS, +4.4 ps hold at FF, 2,084 hold buffers, estimated from placement | runs/top_cts.rst, top-cts-11 |
+| top after clock tree, designed tree | setup at SS, hold at SS and FF | +11.9 ps setup, +17.7 ps hold at SS, +2.4 ps hold at FF, 2,090 hold buffers, estimated from placement | runs/top_cts.rst, top-cts-12 |
 | core_clk tree before routing, designed tree | 590 ps insertion, 100 ps skew, port registers within 62.5 ps | latest sink 529.9 ps at SS, 355.2 ps at FF; registers 430 to 547 ps at SS before repair (117 ps), estimated from placement; on the global routes no port register over 62.5 ps from the mean at SS (the earliest, a credit manager register, 34.9 ps under it) | runs/top_cts.rst, top-cts-11 and top-groute-10 |
-| clock-pin slew at TT, designed tree | 60 ps (sign-off's) | on the global routes, 18 of 11,105 pins over, up to 110.3 ps (bank 3); a trial with sinks across an SRAM moved gave none over (53.7 ps) | runs/top_cts.rst, top-groute-10 and trial cts15 |
+| clock-pin slew at TT, designed tree | 60 ps (sign-off's) | on the global routes, 17 of 11,109 pins over, up to 92.1 ps, all bank 3's registers across an SRAM from their leaf's driver | runs/top_route.rst, top-groute-11, a probe session |
 | top routed, flow's extraction, after the second ECO round | setup at SS, hold at SS and FF | +39.8 ps setup at SS, +32.3 ps hold at SS, +3.7 ps hold at FF (core_clk; link clocks +10.6 ps or more); 0 router violations | runs/top_route.rst, top-route-8e2 |
 | top routed, flow's extraction, after the first ECO round | setup at SS, hold at SS and FF | -22.5 ps setup at SS (1 endpoint), +8.7 ps hold at SS, -8.7 ps hold at FF (core_clk, 3 endpoints; link clocks +10.6 ps or more); 0 router violations | runs/top_route.rst, eighth run |
 | top routed, flow's extraction, before the ECO rounds | setup at SS, hold at SS and FF | +1.7 ps setup at SS, -24.0 ps hold at FF (core_clk, 25 endpoints; lnk1_clk -5.0 ps); 0 router violations | runs/top_route.rst, eighth run |
