@@ -398,8 +398,8 @@ its taps. Its parts are:
   0.12 um and up), and the detailed route leaves a Rect Only violation wherever
   such a wire meets a via; the first ECO round therefore gives the rule M5's own
   width, keeps its double spacing, and routes the trunk nets again. M6 and M7 keep
-  0.064 um, which is not in their tables either (0.032, 0.16 um and up), but the
-  router flagged no violation there in the eleventh run.
+  0.064 um, which is not in their tables either (0.032, 0.16 um and up); in the
+  eleventh run the router cleared the few Rect Only violations that it found on M6.
 - Every ``core_clk`` sink is found by query and sorted into a region by instance
   name: partitions, head buffers' gates, channels' gates, banks' gates, response
   stages' gates, input buffers and crossbar, credit manager, the core side of the
