@@ -41,8 +41,8 @@ set ring_clock [at_mean_arrival ring_clk]
 
 # SCAN INTERFACE
 # Chains 8N to 8N+6 shift on lnkN_clk and 8N+7 on core_clk, 64 to 69 are the
-# top's on core_clk and 70 on ring_clk. The tester takes a fifth of the shift
-# period at each end.
+# top's on core_clk and 70 on ring_clk. Half of the shift period is outside
+# the block.
 proc scan_ports {direction chains} {
   return [get_ports [lmap chain $chains {format "scan_%s\[%d\]" $direction $chain}]]
 }
@@ -53,19 +53,19 @@ for {set port 0} {$port < 8} {incr port} {
   for {set chain 0} {$chain < 7} {incr chain} {
     lappend link_chains [expr {8 * $port + $chain}]
   }
-  set_input_delay {*}$link_clock -max 2000 [scan_ports in $link_chains]
+  set_input_delay {*}$link_clock -max 5000 [scan_ports in $link_chains]
   set_input_delay {*}$link_clock -min 0 [scan_ports in $link_chains]
-  set_output_delay {*}$link_clock -max 2000 [scan_ports out $link_chains]
+  set_output_delay {*}$link_clock -max 5000 [scan_ports out $link_chains]
   set_output_delay {*}$link_clock -min 0 [scan_ports out $link_chains]
   lappend core_chains [expr {8 * $port + 7}]
 }
-set_input_delay {*}$core_clock -max 2000 [scan_ports in $core_chains]
+set_input_delay {*}$core_clock -max 5000 [scan_ports in $core_chains]
 set_input_delay {*}$core_clock -min 0 [scan_ports in $core_chains]
-set_output_delay {*}$core_clock -max 2000 [scan_ports out $core_chains]
+set_output_delay {*}$core_clock -max 5000 [scan_ports out $core_chains]
 set_output_delay {*}$core_clock -min 0 [scan_ports out $core_chains]
-set_input_delay {*}$ring_clock -max 2000 [scan_ports in 70]
+set_input_delay {*}$ring_clock -max 5000 [scan_ports in 70]
 set_input_delay {*}$ring_clock -min 0 [scan_ports in 70]
-set_output_delay {*}$ring_clock -max 2000 [scan_ports out 70]
+set_output_delay {*}$ring_clock -max 5000 [scan_ports out 70]
 set_output_delay {*}$ring_clock -min 0 [scan_ports out 70]
 
 # HOME AGENT INTERFACE

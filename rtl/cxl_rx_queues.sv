@@ -192,6 +192,7 @@ module cxl_rx_queues (
     .clk         (clk),
     .rst_n       (rst_n),
     .cycle_count (cycle_count),
+    .entered     (pop),
     .valid       ({ha_req1_valid, ha_req0_valid}),
     .tag         (issue_tag),
     .device      (issue_device),

@@ -133,9 +133,11 @@ module port_link_rx (
     end
   end
 
+  // A slot's data is 0 unless it holds write data, and 0 from the first edge of a link
+  // reset, like its valid bit.
   for (genvar slot = 0; slot < 4; slot++) begin : g_data
     always_ff @(posedge lnk_clk) begin
-      wdp_data[128*slot+127:128*slot] <= {128{data_slot[slot]}} & flit_slot[slot];
+      wdp_data[128*slot+127:128*slot] <= {128{data_slot[slot] && lnk_reset_n}} & flit_slot[slot];
     end
   end
 

@@ -23,6 +23,7 @@ module ring_settings_cross (
   logic         capture;
   logic [152:0] settings;
   logic         last_sequence;
+  logic         reference_seen;  // first bundle after a core reset captured
   logic         arming_mode;
 
   // RING SIDE SENDER
@@ -75,19 +76,25 @@ module ring_settings_cross (
   end
 
   // VALID AND INJECTION ARM
-  // The first bundle after a core reset only sets the reference sequence bit. A ring reset
-  // can also flip the bit, but it clears the mode, so the mode check keeps it from arming.
+  // The ring loads the hold register as soon as the previous transfer is acknowledged, so
+  // the first bundle captured after a core reset was loaded before the reset ended and
+  // can carry limits older than the ring's. It only sets the reference sequence bit. The
+  // settings are valid, and a bundle can arm an injection, from the second capture on,
+  // whose bundle the ring loaded after the first was acknowledged. A ring reset can also
+  // flip the sequence bit, but it clears the mode, so the mode check keeps it from arming.
   assign arming_mode = (hold[145:144] == 2'd1) || (hold[145:144] == 2'd2);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      reference_seen <= 1'b0;
       settings_valid <= 1'b0;
       last_sequence  <= 1'b0;
       inject_arm     <= 1'b0;
     end else begin
-      inject_arm <= capture && settings_valid && arming_mode && (hold[153] != last_sequence);
+      inject_arm <= capture && reference_seen && arming_mode && (hold[153] != last_sequence);
       if (capture) begin
-        settings_valid <= 1'b1;
+        reference_seen <= 1'b1;
+        settings_valid <= reference_seen;
         last_sequence  <= hold[153];
       end
     end

@@ -85,6 +85,17 @@ modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# In shift the scan ports have half of the 10 ns period outside.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
 # CLOCK CROSSINGS
 # The raw resets that enter a partition meet their first synchronizer stage
 # inside it, which the reset check cannot see at the top: each partition pin

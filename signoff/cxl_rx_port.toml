@@ -78,11 +78,23 @@ output_ns = [0.0, 0.95]
 # their own clock's period that the top's budgets leave in functional mode.
 [[timing.port]]
 name = "scan_in*"
+modes = ["func"]
 input_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
 
 # UNREAD INPUTS
 [[allow]]
