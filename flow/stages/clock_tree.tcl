@@ -344,16 +344,20 @@ foreach clock [all_clocks] {
   }
 }
 
-# The trunk is wide and double spaced.
+# The trunk is double spaced at each layer's own width. The width tables of
+# M5 to M7 allow nothing between one and five times that width, and a wire
+# of a width off the table breaks the rectangle-only rule at every via.
 set tech [ord::get_db_tech]
-set rule_layers {}
+set rule_widths {}
+set rule_spacings {}
 lassign [lmap name [split $clock_layers -] {[$tech findLayer $name] getRoutingLevel}] lowest highest
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} {
-    lappend rule_layers [$layer getName] [microns [expr {2 * [$layer getWidth]}]]
+    lappend rule_widths [$layer getName] [microns [$layer getWidth]]
+    lappend rule_spacings [$layer getName] [microns [expr {2 * [$layer getWidth]}]]
   }
 }
-create_ndr -name clock_trunk -width $rule_layers -spacing $rule_layers
+create_ndr -name clock_trunk -width $rule_widths -spacing $rule_spacings
 foreach net [dict keys $trunk_levels] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

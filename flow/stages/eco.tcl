@@ -35,7 +35,7 @@ utl::info FLW 53 "Renamed $renamed cloned instances and nets."
 # A wire of a non-default rule whose width is not in the table cannot meet
 # a via or a wire of the layer's own width without a shape that is not a
 # rectangle, so the detailed route leaves a Rect Only violation there on
-# every try (the clock trunk's double width on M5, 0.048 um, where the table
+# every try (for example twice M5's width, 0.048 um, where the table
 # allows 0.024 and 0.12 um). The route's DRC report names the nets: a rule
 # that such nets carry gets the layer's own width on the violation's layer,
 # its spacing kept, and every net of that rule is routed again. Returns the
