@@ -161,7 +161,8 @@ Top level ports
 
 Every output is driven from a register of its clock except ``scan_out``. Outside a
 core reset, ``ha_reqC_data`` and ``ha_rspN_data`` keep their last value in cycles
-in which their valid bits are 0.
+in which their valid bits are 0. In a cycle with some ``ha_rspN_valid`` bits at 1,
+the other lanes carry any value.
 
 Flit
 ----
@@ -287,8 +288,8 @@ Write data
 
 Data headers and data slots leave on ``wdpN_*`` two link cycles after their flit is
 on the pins, unchanged and in their slot positions. ``wdpN_valid[k]`` is 1 for a
-slot of type 3 or 4, and ``wdpN_header[k]`` is 1 for type 3. Outputs are 0 in cycles
-with no such slot.
+slot of type 3 or 4, and ``wdpN_header[k]`` is 1 for type 3. A lane whose
+``wdpN_valid`` bit is 0 is 0, and so is its ``wdpN_header`` bit.
 
 Credits from the block to a device
 ----------------------------------
@@ -297,7 +298,7 @@ Device N may send a request only with a request credit. The block grants credits
 ``lnkN_req_credit`` (0 to 3 a link cycle). Credits granted in link cycle t may be
 used by flits from cycle t+1 on. Each request consumes one credit. The device's
 balance is voided when ``lnkN_rx_ready`` falls, and the block's own count of it is
-voided at the same time.
+voided at the same time. No credit is granted while ``lnkN_rx_ready`` is 0.
 
 The link side keeps the same balance (credits granted minus requests accepted). A
 flit's requests are taken in slot order: while the balance is above zero a request
@@ -373,7 +374,10 @@ Responses reach ``ha_rspN_*`` within 3 link cycles plus 7 core cycles of their f
 being on the pins. The partition presents a request at the top's input within 3
 link cycles plus 5 core cycles of its flit, so a request that finds its device's
 lanes, queue and head buffer empty reaches a channel within 3 link cycles plus 12
-core cycles of its flit while both channels have credit.
+core cycles of its flit while both channels have credit. The partition presents a
+flit's responses on ``rsp_*`` within 3 link cycles plus 6 core cycles of the flit.
+These latencies are counted from the start of the link cycle in which the flit is
+on the pins.
 
 Register ring
 -------------
@@ -401,6 +405,7 @@ one ``ring_clk`` cycle later and unchanged. A request addressed to
 ``ring_node_id`` is answered in its place one cycle later: the response bit is set,
 the other fields are kept, and the data is the register's value after the access. A
 write to a read-only or unused address changes nothing. An unused address reads 0.
+Bits outside the fields read 0, and each field reads back as written.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +432,10 @@ write to a read-only or unused address changes nothing. An unused address reads 
      - 0
      - ``1:0`` mode (0 off, 1 one bit, 2 two bits, 3 off); ``14:8`` bit position
        b (0 to 103, larger values act as b mod 104). Each write with a mode of 1 or 2
-       arms one injection
+       arms one injection. An arming write made while seven earlier ones still
+       wait for a settings bundle arms nothing. Waiting arming writes are sent one
+       per settings bundle, each with the mode and bit position that ``INJECT``
+       holds when that bundle is sent, and one sent with mode 0 or 3 arms nothing
    * - ``0x30``
      - ``CORRECTED``
      - RO
@@ -458,7 +466,7 @@ write to a read-only or unused address changes nothing. An unused address reads 
      - RO
      - 0
      - ``15:0`` largest queue residence of device d in core cycles, from entry at
-       the top to issue. Cleared by a core reset
+       the top to issue, saturating. Cleared by a core reset
 
 An armed injection is applied to the next request code word written into a bank
 SRAM (a bypassed request is not affected): bit b is inverted for mode 1, and bits b
@@ -474,11 +482,11 @@ counter at 63 and nothing issued on that channel in the cycle.
 
 Settings and status cross between the ring and the core continuously. The ring
 sends the whole settings bundle (limits, injection mode and bit, and a sequence bit
-that the ring inverts in one bundle for each arming write still waiting, so that
-every such write arms exactly one injection) and the core the whole
+that the ring inverts in one bundle for each waiting arming write, within the limit
+given in the ``INJECT`` row) and the core the whole
 status bundle (counters, flags, residences), each as soon as the previous transfer
-was acknowledged. A change therefore reaches the other side within about 50 core
-cycles, apart from the lag of ``DROPS`` given in the register table. Status counters count in the domain of their event and saturate there.
+was acknowledged. A change therefore reaches the other side within 6 ring cycles
+(48 core cycles), apart from the lag of ``DROPS`` given in the register table. Status counters count in the domain of their event and saturate there.
 
 Ready outputs
 -------------
@@ -496,8 +504,10 @@ Ready outputs
 
 Both are registered, so they fall one cycle of their own clock after a reset of
 their own domain is synchronized, and ``lnkN_rx_ready`` falls a synchronizer delay
-(at most 4 link cycles) after a core reset is. A flit taken in that window is
-discarded by the flush, and the credit that it used is void. Its write-data slots
+(at most 4 link cycles) after a core reset is, and in that window it can also rise,
+when an earlier flush ends. A flit taken in that window is discarded by the flush,
+and the credit that it used is void, and its requests without credit are not
+counted in ``DROPS``. Its write-data slots
 still leave on ``wdpN_*`` unless the link side itself is in reset. A flit that arrives
 while ``lnkN_rx_ready`` is 0 is ignored whole. A flit in the first link cycle with
 ``lnkN_rx_ready`` at 1 is taken.
@@ -537,11 +547,13 @@ At power-up, with every domain in reset, all pointers start at zero.
        ``UNCORRECTED``, ``ERRORS``, ``RESIDENCE``), every ``DROPS`` and the
        outstanding credits are cleared, every ``lnkN_rx_ready`` falls, all partitions flush and
        ``ha_rx_ready`` falls. No credit is released until the ring's settings have
-       reached the core again
+       reached the core again. The armed injection is disarmed, and an arming write
+       made shortly before the reset may be lost
    * - ``ring_rst_n`` alone
      - the ring registers return to their reset values and the node forwards
        nothing while in reset. After it ends, the defaults reach the core, and the
-       ring copies of the status refill from the core
+       ring copies of the status refill from the core. Arming writes not yet sent to
+       the core are lost, and an armed injection stays armed
 
 Partition ports
 ---------------
@@ -596,7 +608,8 @@ its core ports north.
      - in
      - 1
      - core
-     - registered at the top; a word moves in a cycle with valid and ready both 1
+     - registered at the top; a word moves in a cycle with valid and ready both 1.
+       ``req_valid`` and ``req_data`` hold while ``req_ready`` is 0
    * - ``rsp_valid``, ``rsp_data``
      - out
      - 4, 128
@@ -616,7 +629,9 @@ its core ports north.
      - in
      - 1
      - core
-     - the top has cleared this port's outstanding credits since ``flushing`` rose
+     - the top has cleared this port's outstanding credits since ``flushing`` rose.
+       It falls two core cycles after ``flushing`` falls, so it can still be 1 in the
+       first cycle of a flush that follows at once
    * - ``drop_count``
      - out
      - 16

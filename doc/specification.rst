@@ -162,8 +162,12 @@ Top
 - **Scheduler.** Up to two devices are granted per cycle in round-robin order, one
   request each. The first grant goes to channel 0 and the second to channel 1. With
   credit on one channel only, one request leaves on that channel. At issue the
-  arrival tag gives the request's residence, and the largest residence of each
-  device is kept.
+  16-bit arrival tag gives the request's residence, and the largest residence of
+  each device is kept. A device's waiting requests are counted by the turn of the
+  cycle count in which they arrived (this one, the one before, earlier), and since
+  they leave in order, a request of an earlier turn, or of the one before whose tag
+  the count has reached again, has waited 65,536 cycles or more and saturates the
+  residence at 65,535.
 - **Channels.** ``ha_req0_*`` and ``ha_req1_*`` carry the 104-bit code word from a
   register. Each channel's credit counter is 0 after a core reset, counts up on
   ``ha_credit_return[c]`` and down on each issue, and saturates at 63 with an error
@@ -174,18 +178,21 @@ Top
   out ports that are flushing, picks up to two eligible ports in round-robin order
   and updates the outstanding counters and the pick pointer. The whole loop closes
   in one cycle, because each release depends on the previous one, and it sets the
-  clock. After a core reset nothing is released until the
-  settings bundle has arrived. Each partition's ``credit_in`` leaves a register and
+  clock. After a core reset nothing is released until a
+  settings bundle that the ring loaded after the reset has arrived. Each partition's ``credit_in`` leaves a register and
   crosses up to about 600 um of the top.
 - **Ring node and crossings.** The node forwards foreign messages through one
   register and answers its own. Limits, error injection and the ring copies of the
   status live on ``ring_clk``. The ring sends the whole settings bundle to the core
   and the core sends the whole status bundle to the ring, each through a toggle
   handshake with ``sync_cell`` synchronizers, as soon as the previous transfer is
-  acknowledged. A change reaches the other side within about 50 core cycles. Events
-  are counted and saturated in their own domain, and only counter values cross. The
-  settings bundle marks each arming write to ``INJECT``, so the core arms one
-  injection per write.
+  acknowledged. A change reaches the other side within 6 ring cycles (48 core
+  cycles). Events are counted and saturated in their own domain, and only counter
+  values cross. The settings bundle marks each arming write to ``INJECT``, up to
+  seven waiting, so the core arms one injection per write. The ring may have loaded
+  the first bundle that the core takes after its reset before the reset ended, so
+  the core takes it only as the reference for the sequence bit, and its settings
+  are valid from the second.
 - **Response stage.** A partition's responses pass through one top register and
   leave on ``ha_rspN_*`` above that partition. They never enter the queues.
 - **Regional clock gates.** The top gates its clock per bank, per head buffer, per
@@ -393,13 +400,13 @@ its taps. Its parts are:
   north edge and the SRAM row. From there an H-tree of BUFx16f, with a repeater on
   each branch longer than 150 um, ends over each partition's ``core_clk`` pin. Each
   column over the SRAM row gets a second node north of the row. The trunk nets carry
-  a rule of twice the width and spacing on M5 to M7, and clock wires are estimated
-  on M6. Twice M5's width, 0.048 um, is not in that layer's width table (0.024,
-  0.12 um and up), and the detailed route leaves a Rect Only violation wherever
-  such a wire meets a via; the first ECO round therefore gives the rule M5's own
-  width, keeps its double spacing, and routes the trunk nets again. M6 and M7 keep
-  0.064 um, which is not in their tables either (0.032, 0.16 um and up); in the
-  eleventh run the router cleared the few Rect Only violations that it found on M6.
+  a rule of twice the spacing at each layer's own width on M5 to M7, and clock
+  wires are estimated on M6. The width tables of these layers allow nothing between
+  one and five times the layer's width (M5 0.024 and 0.12 um, M6 and M7 0.032 and
+  0.16 um), and a wire of a width off the table leaves a Rect Only violation
+  wherever it meets a via. As a guard, the first ECO round gives any rule whose
+  width leaves such violations in the route's DRC report the layer's own width
+  there, keeps its spacing, and routes its nets again.
 - Every ``core_clk`` sink is found by query and sorted into a region by instance
   name: partitions, head buffers' gates, channels' gates, banks' gates, response
   stages' gates, input buffers and crossbar, credit manager, the core side of the
