@@ -15,8 +15,11 @@ module queue_residence (
   localparam logic [1:0] GROUP_EARLIER  = 2'd2;
 
   logic [15:0] sample  [2];
-  logic [15:0] current [2];
   logic [1:0]  group   [2];
+  logic [15:0] sample_q [2];      // the leaving requests' residences, a cycle late
+  logic [2:0]  device_q [2];
+  logic [1:0]  valid_q;
+  logic [15:0] current [2];
   logic [1:0]  larger;
   logic        period_end;
   logic [8:0]  current_count  [8];
@@ -69,7 +72,7 @@ module queue_residence (
     end
   end
 
-  // SAMPLE AGAINST THE DEVICE MAXIMUM
+  // SAMPLE
   // A request of the earlier group has waited more than 65,536 cycles, and one of the
   // previous group 65,536 cycles or more when the count has come round to its tag. Both
   // saturate at 65,535. Otherwise the 16-bit difference is the wait.
@@ -88,8 +91,31 @@ module queue_residence (
       end else begin
         sample[c] = cycle_count - tag[c*16 +: 16];
       end
-      current[c] = residence[device[c*3 +: 3]*16 +: 16];
-      larger[c]  = valid[c] && (sample[c] > current[c]);
+    end
+  end
+
+  // The comparison with the device maximum is a cycle later, to keep it off the
+  // path from the channel registers through the subtraction.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 2'b00;
+    end else begin
+      valid_q <= valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      sample_q[c] <= sample[c];
+      device_q[c] <= device[c*3 +: 3];
+    end
+  end
+
+  // DEVICE MAXIMUM
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      current[c] = residence[device_q[c]*16 +: 16];
+      larger[c]  = valid_q[c] && (sample_q[c] > current[c]);
     end
   end
 
@@ -100,8 +126,8 @@ module queue_residence (
     end else begin
       for (int d = 0; d < 8; d++) begin
         for (int c = 0; c < 2; c++) begin
-          if (larger[c] && (device[c*3 +: 3] == 3'(d))) begin
-            residence[d*16 +: 16] <= sample[c];
+          if (larger[c] && (device_q[c] == 3'(d))) begin
+            residence[d*16 +: 16] <= sample_q[c];
           end
         end
       end

@@ -293,6 +293,23 @@ module cxl_rx_tb;
     repeat (count) @(posedge ring_clk);
   endtask
 
+  // One branch a port, since an event control on lnk_clk[p] with p an argument wakes every
+  // concurrent caller on the last caller's port in Verilator.
+  task automatic link_cycles(input int p, input int count);
+    repeat (count) begin
+      case (p)
+        0: @(posedge lnk_clk[0]);
+        1: @(posedge lnk_clk[1]);
+        2: @(posedge lnk_clk[2]);
+        3: @(posedge lnk_clk[3]);
+        4: @(posedge lnk_clk[4]);
+        5: @(posedge lnk_clk[5]);
+        6: @(posedge lnk_clk[6]);
+        default: @(posedge lnk_clk[7]);
+      endcase
+    end
+  endtask
+
   function automatic int pick(input int limit);
     return random_below(state, limit);
   endfunction
@@ -489,8 +506,8 @@ module cxl_rx_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic reset_link_begin(input int p);
-    #(0.29 * link_period[p]);
+  task automatic reset_link_begin(input int p, input real phase = 0.29);
+    #(phase * link_period[p]);
     lnk_rst_n[p] = 1'b0;
   endtask
 
@@ -1726,6 +1743,223 @@ module cxl_rx_tb;
     final_audit();
   endtask
 
+  // TEST: RESET LIMITS
+  // Limits written during a long core reset must hold from the first credit after it. Every
+  // device stays silent, so its balance is the credits released to it.
+  task automatic reset_with_limits(input int queue_limit [8], input int tracker_limit [8], input string what);
+    int granted [8];
+    int expected;
+    int received;
+
+    // Old limits in force
+    for (int p = 0; p < port_count; p++) begin
+      set_limit(p, 31, 511);
+    end
+    core_cycles(SETTINGS_WAIT);
+    check_settled_credits({what, ", before the reset"});
+
+    // New limits 300 core cycles into the reset
+    fork
+      reset_core(2000);
+      begin
+        wait (!core_rst_n);
+        core_cycles(300);
+        granted = u_scoreboard.credits_granted;
+        for (int p = 0; p < port_count; p++) begin
+          set_limit(p, queue_limit[p], tracker_limit[p]);
+        end
+      end
+    join
+    wait_all_ready(1500, what);
+    core_cycles(400);
+
+    // Credits released after the reset
+    for (int p = 0; p < port_count; p++) begin
+      expected = settled_balance(limit_shadow[p], tracker_sum(p), 0);
+      if (expected < 0) begin
+        expected = 0;
+      end
+      received = u_scoreboard.credits_granted[p] - granted[p];
+      if (received != expected || device_balance[p] != expected) begin
+        fail($sformatf("%s: device %0d received %0d credits, holds %0d, expected %0d (limits %0d and %0d, tracker sum %0d)",
+                       what, p, received, device_balance[p], expected, queue_limit[p], tracker_limit[p],
+                       tracker_sum(p)));
+      end
+    end
+  endtask
+
+  task automatic test_reset_limits();
+    int queue_limit [8];
+    int tracker_limit [8];
+    int fenced;
+    u_home_agent.set_mode(32, 0, 100);
+    power_up();
+
+    // Every device below its 32 credits, so that the limit of 31 sets its balance
+    for (int p = 0; p < port_count; p++) begin
+      set_limit(p, 0, 511);
+    end
+    core_cycles(SETTINGS_WAIT);
+    spend_all_credits();
+    drain("after spending the power-up credits");
+
+    // Tracker sum 40 on every port, split differently on each
+    for (int p = 0; p < port_count; p++) begin
+      set_occupancy(2 * p, 10 + 3 * p);
+      set_occupancy(2 * p + 1, 30 - 3 * p);
+    end
+
+    // Queue limit 1 on every port
+    for (int round = 0; round < 4; round++) begin
+      queue_limit = '{default: 1};
+      tracker_limit = '{default: 511};
+      reset_with_limits(queue_limit, tracker_limit, $sformatf("queue limit 1 in core reset %0d", round));
+    end
+
+    // One port fenced, one held by a tracker limit equal to its sum, one let through by a limit above it
+    for (int round = 0; round < 4; round++) begin
+      fenced = 2 * round;
+      queue_limit = '{default: 1};
+      tracker_limit = '{default: 511};
+      queue_limit[fenced] = 0;
+      queue_limit[fenced + 1] = 31;
+      tracker_limit[fenced + 1] = 40;
+      tracker_limit[(fenced + 2) % port_count] = 41;
+      reset_with_limits(queue_limit, tracker_limit, $sformatf("fence and tracker limits in core reset %0d", round));
+    end
+
+    final_audit();
+  endtask
+
+  // TEST: RESIDENCE
+  // Residence is bounded by the wait from the flit to the channel, less the partition's part
+  // of it, which the pins do not show: at most 3 link cycles and 6 core cycles up to the queue
+  // entry, and one core cycle for the phase of the crossing.
+  function automatic bit residence_fits(input int d, input logic [31:0] value);
+    real longest;
+    real shortest;
+    longest = u_scoreboard.last_request_latency_ns[d] / core_period;
+    shortest = longest - 3.0 * link_period[d] / core_period - 7.0;
+    return real'(value) <= longest && real'(value) >= shortest;
+  endfunction
+
+  task automatic test_residence();
+    logic [31:0] value;
+    int          leftover;
+    int          issued_before;
+    u_home_agent.set_mode(32, 0, 100);
+    power_up();
+
+    // Channel counters at 0, with no returns
+    u_home_agent.hold = 1;
+    exhaust_channels(7);
+    leftover = u_scoreboard.pending_requests(7);
+    u_home_agent.limit_returns(0, leftover);
+    u_home_agent.limit_returns(1, 0);
+    u_home_agent.hold = 0;
+    `WAIT_CORE(u_scoreboard.pending_total() == 0, 400, "requests left after the channel credits ran out did not leave")
+    core_cycles(40);
+    if (u_scoreboard.channel_credit[0] != 0 || u_scoreboard.channel_credit[1] != 0) begin
+      fail($sformatf("bench: channel counters hold %0d and %0d credits before the residence case",
+                     u_scoreboard.channel_credit[0], u_scoreboard.channel_credit[1]));
+    end
+
+    // Device 0 waits past a turn of the 16-bit cycle count, device 2 just short of one
+    send(0, request_flit(1));
+    core_cycles(8000);
+    send(2, request_flit(1));
+    core_cycles(64000);
+    if (u_scoreboard.pending_requests(0) != 1 || u_scoreboard.pending_requests(2) != 1) begin
+      fail($sformatf("devices 0 and 2 hold %0d and %0d requests in their queues, expected one each",
+                     u_scoreboard.pending_requests(0), u_scoreboard.pending_requests(2)));
+    end
+
+    // One channel 0 credit for each
+    for (int i = 0; i < 2; i++) begin
+      issued_before = u_scoreboard.issued[0] + u_scoreboard.issued[2];
+      u_home_agent.limit_returns(0, 1);
+      `WAIT_CORE(u_scoreboard.issued[0] + u_scoreboard.issued[2] > issued_before, 100,
+                 "held request did not leave on the returned credit")
+      core_cycles(20);
+    end
+    core_cycles(200);
+
+    // Saturated and exact residences
+    ring_read(ADDRESS_RESIDENCE, value);
+    if (value != 32'(COUNTER_MAX)) begin
+      fail($sformatf("RESIDENCE(0) reads %0d after a wait of %0.1f core cycles from the flit, expected %0d", value,
+                     u_scoreboard.last_request_latency_ns[0] / core_period, COUNTER_MAX));
+    end
+    ring_read(ADDRESS_RESIDENCE + 8'd2, value);
+    if (!residence_fits(2, value)) begin
+      fail($sformatf("RESIDENCE(2) reads %0d after a wait of %0.1f core cycles from the flit", value,
+                     u_scoreboard.last_request_latency_ns[2] / core_period));
+    end
+    $display("RESIDENCE(2) %0d after a wait of %0.1f core cycles", value,
+             u_scoreboard.last_request_latency_ns[2] / core_period);
+
+    u_home_agent.limit_returns(0, -1);
+    u_home_agent.limit_returns(1, -1);
+    final_audit();
+  endtask
+
+  // TEST: LINK RESET DATA
+  // Data slots arrive on every link cycle, through the reset too, and the reset pin falls
+  // between two link edges at the given phase.
+  task automatic reset_during_data(input int p, input real phase);
+    for (int i = 0; i < 40; i++) begin
+      send(p, make_flit(SLOT_DATA_HEADER, SLOT_DATA, (i % 2 == 0) ? SLOT_DATA : SLOT_DATA_HEADER, SLOT_DATA), 1, 1, 0);
+    end
+    link_cycles(p, 12);
+
+    // Write data at the edge before the reset
+    #(0.5 * link_period[p]);
+    if (wdp_valid[p] != 4'hF || wdp_data[p] == 0) begin
+      fail($sformatf("bench: wdp%0d valid %b before the link reset, expected every slot", p, wdp_valid[p]));
+    end
+    link_cycles(p, 1);
+    reset_link_begin(p, phase);
+
+    // Nothing from the first edge of the reset on
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      link_cycles(p, 1);
+      #(0.5 * link_period[p]);
+      if (wdp_valid[p] != 0 || wdp_header[p] != 0 || wdp_data[p] != 0) begin
+        fail($sformatf("link edge %0d of the link reset at phase %0.2f: wdp%0d valid %b header %b data %h, expected 0",
+                       edge_count, phase, p, wdp_valid[p], wdp_header[p], wdp_data[p]));
+      end
+    end
+
+    clear_device(p);
+    reset_link_end(p, 6);
+    `WAIT_CORE(lnk_rx_ready[p], 1000, $sformatf("lnk%0d_rx_ready did not rise after the link reset", p))
+  endtask
+
+  task automatic test_link_reset_data();
+    real phases [8] = '{0.06, 0.19, 0.31, 0.44, 0.56, 0.69, 0.81, 0.94};
+    int  finished;
+    u_home_agent.set_mode(32, 0, 100);
+    power_up();
+
+    for (int round = 0; round < 3; round++) begin
+      finished = 0;
+      for (int p = 0; p < port_count; p++) begin
+        automatic int port = p;
+        automatic real phase = phases[(p + 3 * round) % 8];
+        fork
+          begin
+            reset_during_data(port, phase);
+            finished++;
+          end
+        join_none
+      end
+      `WAIT_CORE(finished == port_count, 2000, "link resets during write data did not finish")
+      core_cycles(40);
+    end
+
+    final_audit();
+  endtask
+
   // RUN
   function automatic bit selected(input string name);
     string value;
@@ -1739,6 +1973,8 @@ module cxl_rx_tb;
     case (test_name)
       "workload": watchdog_ns = 20000.0;
       "random": watchdog_ns = 60000.0;
+      "core_reset": watchdog_ns = 80000.0;
+      "channel_credits": watchdog_ns = 130000.0;
       default: watchdog_ns = 40000.0;
     endcase
     if (!(test_name inside {"workload", "core_reset", "link_reset", "ring_reset", "ecc", "no_credit", "limits",
@@ -1759,11 +1995,13 @@ module cxl_rx_tb;
 
   initial if (selected("core_reset")) begin
     test_core_reset();
+    test_reset_limits();
     finish_run();
   end
 
   initial if (selected("link_reset")) begin
     test_link_reset();
+    test_link_reset_data();
     finish_run();
   end
 
@@ -1789,6 +2027,7 @@ module cxl_rx_tb;
 
   initial if (selected("channel_credits")) begin
     test_channel_credits();
+    test_residence();
     finish_run();
   end
 

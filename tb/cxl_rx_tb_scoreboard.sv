@@ -80,6 +80,7 @@ module cxl_rx_tb_scoreboard (
   // LATENCIES
   real max_request_latency_ns = 0.0;
   real max_response_latency_ns = 0.0;
+  real last_request_latency_ns [8] = '{default: 0.0};
 
   // CHANNEL CREDIT MODEL
   int channel_credit [2] = '{0, 0};
@@ -297,6 +298,8 @@ module cxl_rx_tb_scoreboard (
         if (valid[k] && wdp_data[p][128 * k +: 128] != data[128 * k +: 128]) begin
           fail($sformatf("wdp%0d slot %0d data %h, expected %h", p, k, wdp_data[p][128 * k +: 128],
                          data[128 * k +: 128]));
+        end else if (!valid[k] && wdp_data[p][128 * k +: 128] != 0) begin
+          fail($sformatf("wdp%0d slot %0d data not 0 with its valid bit at 0", p, k));
         end
       end
     end
@@ -331,8 +334,8 @@ module cxl_rx_tb_scoreboard (
 
     // WRITE DATA
     if (!link_reset_history[p][0]) begin
-      if (wdp_valid[p] != 0 || wdp_header[p] != 0) begin
-        fail($sformatf("wdp%0d valid or header high during link reset", p));
+      if (wdp_valid[p] != 0 || wdp_header[p] != 0 || wdp_data[p] != 0) begin
+        fail($sformatf("wdp%0d valid, header or data not 0 during link reset", p));
       end
     end else if (wdp_hold[p] > 0) begin
       wdp_hold[p]--;
@@ -427,6 +430,7 @@ module cxl_rx_tb_scoreboard (
     end
 
     latency_ns = real'(now_ps() - requests[d][0].accepted_ps) / 1000.0 - core_period_ns;
+    last_request_latency_ns[d] = latency_ns;
     if (latency_ns > max_request_latency_ns) begin
       max_request_latency_ns = latency_ns;
     end
