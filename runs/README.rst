@@ -170,6 +170,15 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0 router violations
      - 4,419
+   * - `port-route-8 <port_route.rst>`_
+     - cxl_rx_port
+     - eighth build, mended write-data register: detailed route, fill, GDS, views
+     - +27.9 / +403.4
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 4,414
    * - `top-place-1 <top_place.rst>`_
      - cxl_rx
      - detailed placement

@@ -242,3 +242,56 @@ ran the stages again from placement. Its routed and final databases and every
 view came out byte for byte as the first time (md5 sums compared), so the
 build repeats exactly at eight threads on this machine. The top's eleventh
 run stands on this build's views.
+
+Eighth build
+------------
+
+The eighth build carries the mended write-data register of ``port_link_rx``
+(``wdp_data`` cleared from the first edge of a link reset). The build machine
+was replaced again, and ``make views LEVEL=cxl_rx_port THREADS=8`` built the
+partition from the committed files into an empty ``build/`` in 27 minutes
+(port-route-8; detailed routing 15 minutes). The final stage's report:
+
+.. code-block:: text
+
+   clock     check corner    WNS ps
+   core_clk  setup SS          27.9
+   core_clk  hold  SS          25.5
+   core_clk  hold  FF           5.6
+   lnk_clk   setup SS         403.4
+   lnk_clk   hold  SS          26.4
+   lnk_clk   hold  FF           6.5
+
+   clock     corner  insertion min  insertion max     skew
+   core_clk  SS            89.1 ps       121.1 ps  32.0 ps
+   lnk_clk   SS           123.2 ps       171.0 ps  47.9 ps
+
+   cells 30399, area of cells 4414.2 um2, utilization 62.5%
+   SLVT cells 226, 0.7% of cells
+   hold buffers 2021, 147.3 um2, 3.34% of cell area
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - seventh build
+     - eighth build
+   * - setup, core_clk / lnk_clk at SS
+     - +24.4 / +435.0 ps
+     - +27.9 / +403.4 ps
+   * - hold, core_clk / lnk_clk at FF
+     - +7.4 / +5.1 ps
+     - +5.6 / +6.5 ps
+   * - core_clk insertion at SS
+     - 90.2 to 130.4 ps
+     - 89.1 to 121.1 ps
+   * - lnk_clk insertion and skew at SS
+     - 126.3 to 172.6 ps, 46.3 ps
+     - 123.2 to 171.0 ps, 47.9 ps
+   * - cells, hold buffers, SLVT
+     - 30,450, 2,039 (3.36%), 164
+     - 30,399, 2,021 (3.34%), 226
+
+The detailed route ended with 0 violations, and the ECO stage found no miss
+and changed nothing. The worst setup paths still start at ``req_ready``. The
+top's twelfth run stands on this build's views.

@@ -1845,8 +1845,9 @@ module cxl_rx_tb;
 
   task automatic test_residence();
     logic [31:0] value;
+    logic [31:0] first_value [8];
     int          leftover;
-    int          issued_before;
+    longint      issued_before;
     u_home_agent.set_mode(32, 0, 100);
     power_up();
 
@@ -1864,39 +1865,66 @@ module cxl_rx_tb;
                      u_scoreboard.channel_credit[0], u_scoreboard.channel_credit[1]));
     end
 
-    // Device 0 waits past a turn of the 16-bit cycle count, device 2 just short of one
-    send(0, request_flit(1));
+    // Even devices wait past a turn of the 16-bit cycle count, odd ones just short of one,
+    // and the last, whose requests ran the channels down, stays idle
+    for (int d = 0; d < port_count; d += 2) begin
+      send(d, request_flit(1));
+    end
     core_cycles(8000);
-    send(2, request_flit(1));
+    for (int d = 1; d < port_count - 1; d += 2) begin
+      send(d, request_flit(1));
+    end
     core_cycles(64000);
-    if (u_scoreboard.pending_requests(0) != 1 || u_scoreboard.pending_requests(2) != 1) begin
-      fail($sformatf("devices 0 and 2 hold %0d and %0d requests in their queues, expected one each",
-                     u_scoreboard.pending_requests(0), u_scoreboard.pending_requests(2)));
+    for (int d = 0; d < port_count; d++) begin
+      if (u_scoreboard.pending_requests(d) != int'(d < port_count - 1)) begin
+        fail($sformatf("device %0d holds %0d requests in its queue", d, u_scoreboard.pending_requests(d)));
+      end
     end
 
     // One channel 0 credit for each
-    for (int i = 0; i < 2; i++) begin
-      issued_before = u_scoreboard.issued[0] + u_scoreboard.issued[2];
+    for (int i = 0; i < port_count - 1; i++) begin
+      issued_before = u_scoreboard.issued_total;
       u_home_agent.limit_returns(0, 1);
-      `WAIT_CORE(u_scoreboard.issued[0] + u_scoreboard.issued[2] > issued_before, 100,
-                 "held request did not leave on the returned credit")
+      `WAIT_CORE(u_scoreboard.issued_total > issued_before, 100, "held request did not leave on the returned credit")
       core_cycles(20);
     end
     core_cycles(200);
 
     // Saturated and exact residences
-    ring_read(ADDRESS_RESIDENCE, value);
-    if (value != 32'(COUNTER_MAX)) begin
-      fail($sformatf("RESIDENCE(0) reads %0d after a wait of %0.1f core cycles from the flit, expected %0d", value,
-                     u_scoreboard.last_request_latency_ns[0] / core_period, COUNTER_MAX));
+    for (int d = 0; d < port_count; d++) begin
+      ring_read(ADDRESS_RESIDENCE + 8'(d), value);
+      first_value[d] = value;
+      if (d % 2 == 0 && value != 32'(COUNTER_MAX)) begin
+        fail($sformatf("RESIDENCE(%0d) reads %0d after a wait of %0.1f core cycles from the flit, expected %0d", d,
+                       value, u_scoreboard.last_request_latency_ns[d] / core_period, COUNTER_MAX));
+      end else if (d % 2 == 1 && d < port_count - 1 && !residence_fits(d, value)) begin
+        fail($sformatf("RESIDENCE(%0d) reads %0d after a wait of %0.1f core cycles from the flit", d, value,
+                       u_scoreboard.last_request_latency_ns[d] / core_period));
+      end
+      $display("RESIDENCE(%0d) %0d after a wait of %0.1f core cycles", d, value,
+               u_scoreboard.last_request_latency_ns[d] / core_period);
     end
-    ring_read(ADDRESS_RESIDENCE + 8'd2, value);
-    if (!residence_fits(2, value)) begin
-      fail($sformatf("RESIDENCE(2) reads %0d after a wait of %0.1f core cycles from the flit", value,
-                     u_scoreboard.last_request_latency_ns[2] / core_period));
+
+    // A prompt request on each odd device leaves its largest residence as it was, and gives
+    // the idle device its own
+    for (int d = 1; d < port_count; d += 2) begin
+      issued_before = u_scoreboard.issued_total;
+      u_home_agent.limit_returns(0, 1);
+      core_cycles(20);
+      send(d, request_flit(1));
+      `WAIT_CORE(u_scoreboard.issued_total > issued_before, 100, "prompt request did not leave on the returned credit")
     end
-    $display("RESIDENCE(2) %0d after a wait of %0.1f core cycles", value,
-             u_scoreboard.last_request_latency_ns[2] / core_period);
+    core_cycles(200);
+    for (int d = 1; d < port_count; d += 2) begin
+      ring_read(ADDRESS_RESIDENCE + 8'(d), value);
+      if (d == port_count - 1 && value != first_value[d] && !residence_fits(d, value)) begin
+        fail($sformatf("RESIDENCE(%0d) reads %0d after a wait of %0.1f core cycles from the flit", d, value,
+                       u_scoreboard.last_request_latency_ns[d] / core_period));
+      end else if (d < port_count - 1 && value != first_value[d]) begin
+        fail($sformatf("RESIDENCE(%0d) reads %0d after a prompt request, expected %0d as before", d, value,
+                       first_value[d]));
+      end
+    end
 
     u_home_agent.limit_returns(0, -1);
     u_home_agent.limit_returns(1, -1);
