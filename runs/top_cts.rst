@@ -812,3 +812,55 @@ rule for sinks across an SRAM stays in the second ECO round. The stage's lines::
 The worst setup paths after the stage end at SRAM write data (+11.9 ps, bank 0
 ``wd_in[16]`` from ``u_control/tail[0][1]_reg``). Figures are from
 ``build/cxl_rx/reports/4_cts_summary.txt`` and ``4_cts_clock_gates.txt``.
+
+Thirteenth clock tree stage
+---------------------------
+
+The top was built again from the mended RTL on the partition's eighth build
+(``make groute LEVEL=cxl_rx THREADS=8`` at commit 67f68c9 with 5b0699e's
+tree script). The tree script now makes the trunk rule at each layer's own
+width (M5 0.024 um, M6 and M7 0.032 um) with the spacing doubled, so that no
+trunk wire has a width off its layer's width table.
+
+Placement first gave -187.2 ps at SS, from the channel's tag register through
+the new residence saturation into ``u_residence/residence[54]_reg``. The
+residence is now compared with the device maximum a cycle later (commit
+67f68c9), and placement gave -57.2 ps (17 endpoints, the worst
+``u_residence/earlier_count[3][8]_reg`` from the channel's device register),
+which the stage's repair closed. The stage's lines (top-cts-13)::
+
+    [INFO FLW-0077] 15 leaf nets split for slew over 55.0 ps at SS; the worst leaf, clknet_leaf_26_u_queues\/g_head\[4\].u_head\/gated_clk with 20 sinks, has 52.2 ps
+    [INFO FLW-0068] Tap points, pass 2: target 490.0 ps at SS
+    [INFO FLW-0063] Balanced latency at SS: 483.2 ps over 10668 registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-cts-12
+     - top-cts-13
+   * - ``core_clk`` setup WNS at SS
+     - +11.9 ps
+     - +10.0 ps
+   * - ``core_clk`` hold WNS at SS / FF
+     - +17.7 / +2.4 ps
+     - +14.6 / +7.5 ps
+   * - latest ``core_clk`` sink at SS / FF
+     - 529.8 / 355.2 ps
+     - 567.5 / 369.2 ps
+   * - balanced latency at SS
+     - 476.5 ps over 10,411 registers
+     - 483.2 ps over 10,668 registers
+   * - hold buffers
+     - 2,090 (0.19% of cell area)
+     - 2,249 (0.20%)
+   * - cell area, taps and end caps included
+     - 82,227.5 um2
+     - 82,605.6 um2
+
+The latest sink is 37.7 ps later than in top-cts-12 and the balanced latency
+6.7 ps later; the trunk's wires at one width instead of two have about twice
+the resistance, which is the likely part of it, but the sink and its path were
+not traced at this stage. The worst setup paths end at ``u_channel1``'s gate
+enable (+10.0 ps) and at bank 5's SRAM write data. Figures are from
+``build/cxl_rx/reports/4_cts_summary.txt``.
