@@ -1844,6 +1844,8 @@ module cxl_rx_tb;
   endfunction
 
   task automatic test_residence();
+    localparam int LONGEST = 6;   // waits across two turns of the count
+    localparam int IDLE = 7;
     logic [31:0] value;
     logic [31:0] first_value [8];
     int          leftover;
@@ -1853,8 +1855,8 @@ module cxl_rx_tb;
 
     // Channel counters at 0, with no returns
     u_home_agent.hold = 1;
-    exhaust_channels(7);
-    leftover = u_scoreboard.pending_requests(7);
+    exhaust_channels(IDLE);
+    leftover = u_scoreboard.pending_requests(IDLE);
     u_home_agent.limit_returns(0, leftover);
     u_home_agent.limit_returns(1, 0);
     u_home_agent.hold = 0;
@@ -1865,45 +1867,66 @@ module cxl_rx_tb;
                      u_scoreboard.channel_credit[0], u_scoreboard.channel_credit[1]));
     end
 
-    // Even devices wait past a turn of the 16-bit cycle count, odd ones just short of one,
-    // and the last, whose requests ran the channels down, stays idle
-    for (int d = 0; d < port_count; d += 2) begin
+    // Devices 0, 2 and 4 wait past one turn of the 16-bit cycle count, 1, 3 and 5 just short
+    // of one. Device 6 comes late in the first turn and waits into the third. Device 7,
+    // whose requests ran the channels down, stays idle.
+    for (int d = 0; d < LONGEST; d += 2) begin
       send(d, request_flit(1));
     end
     core_cycles(8000);
-    for (int d = 1; d < port_count - 1; d += 2) begin
+    for (int d = 1; d < LONGEST; d += 2) begin
       send(d, request_flit(1));
     end
-    core_cycles(64000);
+    core_cycles(42000);
+    send(LONGEST, request_flit(1));
+    core_cycles(22000);
     for (int d = 0; d < port_count; d++) begin
-      if (u_scoreboard.pending_requests(d) != int'(d < port_count - 1)) begin
+      if (u_scoreboard.pending_requests(d) != int'(d != IDLE)) begin
         fail($sformatf("device %0d holds %0d requests in its queue", d, u_scoreboard.pending_requests(d)));
       end
     end
 
-    // One channel 0 credit for each
-    for (int i = 0; i < port_count - 1; i++) begin
+    // One channel 0 credit for each of devices 0 to 5. The round-robin pointer stands after
+    // device 7, so device 6 is granted last and keeps waiting.
+    for (int i = 0; i < LONGEST; i++) begin
       issued_before = u_scoreboard.issued_total;
       u_home_agent.limit_returns(0, 1);
       `WAIT_CORE(u_scoreboard.issued_total > issued_before, 100, "held request did not leave on the returned credit")
       core_cycles(20);
     end
     core_cycles(200);
+    if (u_scoreboard.pending_requests(LONGEST) != 1) begin
+      fail($sformatf("bench: device %0d's request left before the second turn", LONGEST));
+    end
 
     // Saturated and exact residences
     for (int d = 0; d < port_count; d++) begin
       ring_read(ADDRESS_RESIDENCE + 8'(d), value);
       first_value[d] = value;
-      if (d % 2 == 0 && value != 32'(COUNTER_MAX)) begin
+      if (d < LONGEST && d % 2 == 0 && value != 32'(COUNTER_MAX)) begin
         fail($sformatf("RESIDENCE(%0d) reads %0d after a wait of %0.1f core cycles from the flit, expected %0d", d,
                        value, u_scoreboard.last_request_latency_ns[d] / core_period, COUNTER_MAX));
-      end else if (d % 2 == 1 && d < port_count - 1 && !residence_fits(d, value)) begin
+      end else if (d < LONGEST && d % 2 == 1 && !residence_fits(d, value)) begin
         fail($sformatf("RESIDENCE(%0d) reads %0d after a wait of %0.1f core cycles from the flit", d, value,
                        u_scoreboard.last_request_latency_ns[d] / core_period));
       end
       $display("RESIDENCE(%0d) %0d after a wait of %0.1f core cycles", d, value,
                u_scoreboard.last_request_latency_ns[d] / core_period);
     end
+
+    // Device 6 leaves in the third turn
+    core_cycles(63000);
+    issued_before = u_scoreboard.issued_total;
+    u_home_agent.limit_returns(0, 1);
+    `WAIT_CORE(u_scoreboard.issued_total > issued_before, 100, "device 6's request did not leave on the returned credit")
+    core_cycles(200);
+    ring_read(ADDRESS_RESIDENCE + 8'(LONGEST), value);
+    if (value != 32'(COUNTER_MAX)) begin
+      fail($sformatf("RESIDENCE(%0d) reads %0d after a wait of %0.1f core cycles from the flit, expected %0d",
+                     LONGEST, value, u_scoreboard.last_request_latency_ns[LONGEST] / core_period, COUNTER_MAX));
+    end
+    $display("RESIDENCE(%0d) %0d after a wait of %0.1f core cycles", LONGEST, value,
+             u_scoreboard.last_request_latency_ns[LONGEST] / core_period);
 
     // A prompt request on each odd device leaves its largest residence as it was, and gives
     // the idle device its own
@@ -1917,10 +1940,10 @@ module cxl_rx_tb;
     core_cycles(200);
     for (int d = 1; d < port_count; d += 2) begin
       ring_read(ADDRESS_RESIDENCE + 8'(d), value);
-      if (d == port_count - 1 && value != first_value[d] && !residence_fits(d, value)) begin
+      if (d == IDLE && value != first_value[d] && !residence_fits(d, value)) begin
         fail($sformatf("RESIDENCE(%0d) reads %0d after a wait of %0.1f core cycles from the flit", d, value,
                        u_scoreboard.last_request_latency_ns[d] / core_period));
-      end else if (d < port_count - 1 && value != first_value[d]) begin
+      end else if (d != IDLE && value != first_value[d]) begin
         fail($sformatf("RESIDENCE(%0d) reads %0d after a prompt request, expected %0d as before", d, value,
                        first_value[d]));
       end
@@ -2002,7 +2025,7 @@ module cxl_rx_tb;
       "workload": watchdog_ns = 20000.0;
       "random": watchdog_ns = 60000.0;
       "core_reset": watchdog_ns = 80000.0;
-      "channel_credits": watchdog_ns = 130000.0;
+      "channel_credits": watchdog_ns = 230000.0;
       default: watchdog_ns = 40000.0;
     endcase
     if (!(test_name inside {"workload", "core_reset", "link_reset", "ring_reset", "ecc", "no_credit", "limits",
