@@ -179,6 +179,15 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0
      - 4,414
+   * - `port-signoff-7 <port_signoff.rst>`_
+     - cxl_rx_port
+     - full sign-off of port-route-8 (signoff 1.6d): SIGNOFF PASS
+     - +28.1 (worst)
+     - 0
+     - +5.6 (worst)
+     - 0
+     - 0 router violations
+     - 4,414
    * - `top-place-1 <top_place.rst>`_
      - cxl_rx
      - detailed placement

@@ -162,3 +162,29 @@ test-scan-check LEVEL=cxl_rx_port THREADS=8`` on the rebuilt, identical
 build then shifted 256 bits through each of the 8 chains (623 to 751 flops)
 with no bit wrong, and failed as it should on the netlist with its first
 scan input tied low (121 of 256 bits wrong on chain 7).
+
+Eighth build
+------------
+
+``signoff run signoff/cxl_rx_port.toml --record --out
+build/signoff/cxl_rx_port`` (signoff 1.6d) ran in full on the eighth build
+(port-signoff-7, runs/port_route.rst), with the bench of commit 2fee83a,
+beside the top's detailed route, and gave SIGNOFF PASS in about 12 minutes:
+27 checks passed, and frozen, macros, antenna, rebuilt, levels, faults and
+record had nothing to judge::
+
+    SIGNOFF PASS cxl_rx_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +28.1 ps at SS, hold +5.6 ps at FF, 8.095 mW, 4,414.15 um2
+of cells and 136,297 um of wire; ``runs/signoff.csv`` took them. Static IR
+drop was 0.22% (1.54 mV). The shift mode now holds the scan ports to a 5 ns
+floor, which the partition's constraints meet (setup in shift +622.1 ps at
+SS). Mutants: 29 of 30 over all modules and 18 of 20 in control logic; lines
+99.2% and branches 98.2%. ``make scan-check check-targets LEVEL=cxl_rx_port
+THREADS=8`` on the same build shifted 256 bits through each of the 8 chains
+(623 to 751 flops) with no bit wrong, and gave 3.34% hold buffers at FF,
+0.74% SLVT cells, no signal or supply shape above M6, and ``lnk_clk``
+insertion 171.0 ps and skew 47.9 ps at SS. A first full run on the same build
+with the bench before the new cases (port_signoff_7 folder) also passed.
+The bench changed again after this run (commit 13fb798, the
+top's residence case); its function checks at this level run in CI.

@@ -17,21 +17,21 @@ cxl_rx,setup_slack_ns,-0.022462
 cxl_rx,synth_cells,53727
 cxl_rx,timed_endpoints,66350
 cxl_rx,wire_length_um,1.34678e+06
-cxl_rx_port,bench_cycles,3772
+cxl_rx_port,bench_cycles,3788
 cxl_rx_port,bench_issued_per_kcycle,2000
 cxl_rx_port,bench_max_request_latency_ps,10750
 cxl_rx_port,bench_max_response_latency_ps,7750
 cxl_rx_port,bench_port_requests_per_kcycle,1000
-cxl_rx_port,cell_area_um2,4418.53
+cxl_rx_port,cell_area_um2,4414.15
 cxl_rx_port,core_area_um2,7112.34
 cxl_rx_port,die_area_um2,7488.86
 cxl_rx_port,excepted_endpoints,1132
 cxl_rx_port,exceptions,18
-cxl_rx_port,hold_slack_ns,0.005095
+cxl_rx_port,hold_slack_ns,0.005624
 cxl_rx_port,max_delays_ns,2.875
 cxl_rx_port,period_ns,1.25
-cxl_rx_port,power_mw,8.12691
-cxl_rx_port,setup_slack_ns,0.024373
-cxl_rx_port,synth_cells,27065
+cxl_rx_port,power_mw,8.09538
+cxl_rx_port,setup_slack_ns,0.028091
+cxl_rx_port,synth_cells,27063
 cxl_rx_port,timed_endpoints,25086
-cxl_rx_port,wire_length_um,137903
+cxl_rx_port,wire_length_um,136297
