@@ -57,9 +57,9 @@ below).
 |---|---|---|---|
 | requests from one port | 1,000 per 1,000 core cycles | 1,000 | bench, workload run |
 | requests issued | 2,000 per 1,000 core cycles | 2,000 | bench, workload run |
-| RTL lines and branches covered | 90% | 99.5% and 98.7% (top bench) | `signoff --only coverage` |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants` |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | runs/port_signoff.rst, third build |
+| RTL lines and branches covered | 90% | 99.5% and 98.4% (top bench) | `signoff --only coverage`, commit 13fb798 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open, `signoff/pending`), 18 of 20 | `signoff --only mutants`, commit 13fb798 |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | runs/port_signoff.rst, eighth build (port-signoff-7) |
 | partition size | 24,000 cells | 27,065 cells at depth 8 | runs/port_depth.rst |
 | partition outline | 3:2 at 58% | 103.302 x 68.850 um core, 57.7% placed, 62.5% routed | runs/port_route.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +24.4 ps, hold +5.1 ps | runs/port_signoff.rst, seventh build (port-signoff-6) |
@@ -114,27 +114,42 @@ run on the first round's database measured them.
 
 ## Known weaknesses
 
-The mutant checks pass at their bars, but these mutants survive the bench.
-Each was worked through by reading the RTL, the specification and the
-interface, and the bench was not extended for them, since none changes what
-the top's ports show in a way that the specification defines:
+These mutants survive the bench. Each was worked through by reading the RTL,
+the specification and the interface, and the bench was not extended for
+them, since none changes what the top's ports show in a way that the
+specification defines. With the first of them the top's draw over all
+modules catches 25 of 30 against the bar of 26, which `signoff/pending`
+lists:
 
 | mutant | why the bench does not see it |
 |---|---|
+| `queue_residence.sv:56`, the earlier group's decrement stuck at 0 | it acts only after a request of the earlier group has left, and that request has saturated `RESIDENCE(d)` at 65,535, which stays until a core reset clears it together with the counts |
+| `ring_settings_cross.sv:95`, the first-capture flag set in cycles without a capture | after a core reset a bundle is always waiting, so the first capture comes in the first cycle after the release, before the flag is set; it differs only when the ring's request toggles within the synchronizer's two cycles of the release |
 | `credit_manager.sv:110`, overflow term inverted | a device's outstanding count stays at 32 or below, so the overflow bit cannot be set from the ports |
 | `queue_control.sv:160`, bank reset stuck inactive | only the first winner of the read priority after a reset changes, and the interface leaves that order free |
-| `rsp_stage.sv:17`, two terms of the clock gate's enable stuck at 1 | the stage is clocked when idle, which costs power and changes no output |
+| `rsp_stage.sv:17`, a term of the clock gate's enable (valid or reset) stuck at 1 | the stage is clocked when idle, which costs power and changes no output |
 | `reset_sync.sv:12`, port 0's link reset stage stuck at 1 | the link reset releases one link edge early, inside a flush whose length is not specified |
 | `port_flush.sv:129`, `link_busy` stuck at 1 | the flag is low only while the core side is still in reset |
 | `port_flush.sv:205`, `flushing` cleared in core reset (partition) | the partition's `flushing` output is not seen at the top's ports during a reset; a watcher bound to the partition caught it, but the design check forbids a bench that reaches inside the design |
 | `port_flush.sv:178` and `:187`, flush counter and done flag (partition) | the flush takes a cycle less or more, and its length is not specified |
 | `port_core_tx.sv:44`, lane turn's reset stuck inactive (partition) | every flush resets the turn before a lane is read |
 
+The bench has these further limits:
+
+- The core-reset case with limits written during the reset runs at the
+  nominal clocks only. It sees stale limits only when the flush ends before
+  fresh settings arrive, which held in all eight of its resets.
+- `RESIDENCE` is checked against the wait from flit to channel within a
+  window of 3 link cycles plus 7 core cycles, the partition's share, which the
+  pins do not show.
+- Verilator 5.046 wakes every concurrent caller of an event control on
+  `lnk_clk[p]`, with `p` a task argument, on the last caller's port, and does
+  not compile `wait fork`. The bench uses neither.
+
 ## RTL freeze
 
-The RTL is frozen. The partition's full sign-off run and the top's placement
-asked for no RTL change. From here on, an RTL change needs a reason from a
-report, a review or a failing test. The outlines at freeze are:
+The RTL is frozen. An RTL change needs a reason from a report, a review or a
+failing test, and comes with a bench case that fails without it. The outlines at freeze are:
 
 | level | die | core |
 |---|---|---|
