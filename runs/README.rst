@@ -449,3 +449,30 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - not routed
      - not read
+   * - `top-cts-13 <top_cts.rst>`_
+     - cxl_rx
+     - clock tree stage on the mended RTL, trunk rule at each layer's own width; latest sink 567.5 ps at SS
+     - +10.0 / +658.4
+     - 0
+     - +7.5 (FF)
+     - not routed
+     - not routed
+     - 82,051
+   * - `top-groute-12 <top_route.rst>`_
+     - cxl_rx
+     - global route of top-cts-13 with its repairs; taken to detailed route with three setup misses
+     - -11.7 (bank 2 SRAM write data) / not read
+     - not read
+     - +10.0 (FF)
+     - 0
+     - not routed
+     - not read
+   * - `top-route-12 <top_route.rst>`_
+     - cxl_rx
+     - detailed route of top-groute-12, clean in five iterations (1 h 20 min)
+     - -21.0 / +664.4
+     - -38.1
+     - -3.1 (FF)
+     - 0
+     - 0
+     - 82,184
