@@ -10,46 +10,36 @@ node of the register ring.
 
 ![Partition after routing and fill](runs/img/port_final_r3.png)
 
-The design is not signed off. The partition is: the full `signoff` runs of
-its third to seventh builds gave SIGNOFF PASS (runs/port_signoff.rst).
-The top's last routed build is its eighth routing run, on the partition's
-sixth build, with two timing ECO rounds, fill, GDS and views
-(runs/top_route.rst). On the second round's extraction (top-route-8e2), in
-flat timing of both levels and in `signoff`'s slack and electrical checks,
-it meets setup (+39.8 ps at SS) and, but for the link inputs of the `tool:`
-rows (below), hold (+3.7 ps at FF). Its full `signoff` run on the first
-round's database (top-signoff-5, runs/top_signoff.rst) gave SIGNOFF FAIL:
-DRC, LVS, routing, IR drop, power, crossings and the functional and logic
-checks pass, slack and electrical are open under their pending rows, and
-the clocks check fails on port-register skew (76.4 ps against 62.5) and
-clock-pin slew at TT (80.9 ps against 60). Flat timing misses the core_clk
-insertion cap (627.8 ps at SS against 590) and its skew limit (228.6 ps
-against 100). All four misses come from the stock builder's tree.
+![Top after detailed routing, twelfth run (top-route-12)](runs/img/top_route_r12.png)
 
-The flow now builds the top's core_clk tree by script
-(`flow/stages/clock_tree.tcl`, runs/top_cts.rst): an H-tree trunk from the
-pin to each partition's column, region taps fed from the trunk level that
-matches their depth, each clock gate at its registers, no delay buffers,
-leaves split where their clock pins' slew runs high, and the SRAM clock pins
-on the skew schedule (`flow/cxl_rx/skew_schedule.tcl`, doc/skew_schedule.rst).
-The build machine was replaced, and the eleventh run rebuilt both levels
-from the committed files: the partition's seventh build signs off again
-(port-signoff-6), and the top has been through the clock tree stage
-(top-cts-12: latest sink 529.8 ps at SS, setup +11.9 ps, hold +2.4 ps at FF,
-estimated from placement) and global routing (top-groute-11: no overflow,
-one write-data miss of -17.8 ps that the first ECO round is to repair,
-runs/top_route.rst), and was in detailed routing when these figures were
-written. Its detailed route converges slowly for a known cause: the trunk's
-rule doubles M5's width to 0.048 um, which M5's width table does not allow,
-and every joint of such a wire with a via breaks the layer's rectangle-only
-rule; the first ECO round now gives that rule M5's own width and routes the
-trunk again. On the global routes 17 clock pins, all bank 3's registers
-across an SRAM from their leaf's driver, are over 60 ps of slew at TT; the
-second ECO round moves such sinks to a driver of their own. No routed,
-extracted or signed-off figure of the designed tree exists yet, so every
-routed figure below is still the eighth run's on the stock tree. RTL, bench,
-protocol models and constraints are complete, and the RTL is frozen (see
-below).
+The design is not signed off. The partition is: its eighth build, on the
+current RTL, gave SIGNOFF PASS in a full `signoff` run (port-signoff-7,
+runs/port_signoff.rst).
+
+The top's current build is its twelfth run, on the current RTL, constraints
+and flow and on the partition's eighth build. Its `core_clk` tree is built
+by script (`flow/stages/clock_tree.tcl`, runs/top_cts.rst): an H-tree trunk
+from the pin to each partition's column, at each layer's own width with
+double spacing, region taps fed from the trunk level that matches their
+depth, each clock gate at its registers, no delay buffers, leaves split
+where their clock pins' slew runs high, and the SRAM clock pins on the skew
+schedule (`flow/cxl_rx/skew_schedule.tcl`, doc/skew_schedule.rst). After the
+tree stage (top-cts-13) the latest sink came at 567.5 ps at SS, with setup
++10.0 ps and hold +7.5 ps at FF estimated from placement. Global routing had
+no overflow (top-groute-12), and detailed routing ended with no violation in
+five iterations (top-route-12, runs/top_route.rst). On the flow's extraction
+of the routed database two SRAM write-data endpoints missed setup by up to
+21.0 ps at SS and two endpoints hold by up to 3.1 ps at FF, which the two ECO
+rounds of the same make call repair. In the shift mode, with the 5 ns scan
+budgets, the scan ports meet with more than 4.4 ns to spare, and hold misses
+only at the link inputs of the `tool:` rows (below).
+
+The ECO rounds, fill, GDS and views of the twelfth run, its flat timing and
+its `signoff` run had not ended when these figures were written, so the
+top's routed, extracted and signed-off figures after its ECO rounds are not
+in this README, and the rows of the table below say which top figures are
+not measured on this build. A full `signoff` run of the top took about four
+hours on the eighth run.
 
 ## Targets and results
 
@@ -60,37 +50,35 @@ below).
 | RTL lines and branches covered | 90% | 99.5% and 98.4% (top bench) | `signoff --only coverage`, commit 13fb798 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open, `signoff/pending`), 18 of 20 | `signoff --only mutants`, commit 13fb798 |
 | mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | runs/port_signoff.rst, eighth build (port-signoff-7) |
-| partition size | 24,000 cells | 27,065 cells at depth 8 | runs/port_depth.rst |
+| partition size | 24,000 cells | 27,063 cells at depth 8 | port-signoff-7 (synthesis); runs/port_depth.rst |
 | partition outline | 3:2 at 58% | 103.302 x 68.850 um core, 57.7% placed, 62.5% routed | runs/port_route.rst |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +24.4 ps, hold +5.1 ps | runs/port_signoff.rst, seventh build (port-signoff-6) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks fails (port-register skew, clock-pin slew at TT); slack and electrical open under pending rows; 26 checks pass | full `signoff` run, top-signoff-5, on the first ECO round |
-| lnk_clk insertion and skew | 350 ps, 80 ps | 172.6 ps, 46.3 ps at SS | runs/port_route.rst, seventh build (port-route-7) |
-| partition share of core_clk insertion | about 100 ps | 90.2 to 130.4 ps at SS | runs/port_route.rst, seventh build (port-route-7) |
-| hold buffers, partition | under 8% of cell area | 3.36% | runs/port_route.rst, seventh build (port-route-7) |
-| SLVT cells, partition | under 25% | 0.5% | runs/port_route.rst, seventh build (port-route-7) |
-| partition static IR drop | 0.5% (share of 2.5%) | 0.28% at 8.13 mW | runs/port_signoff.rst, seventh build (port-signoff-6) |
-| top static IR drop | 2% (share of 2.5%) | 0.55% on VDD (3.83 mV), 0.52% on VSS (3.62 mV) | full `signoff` run, top-signoff-5 |
-| transition, top | 0.25 ns | 0 pins over after the second ECO round; 2 over before it, up to 0.308 ns (u_port4/scan_in[5]) | `signoff --only parasitics,slack,electrical`, top-signoff-6; full run, top-signoff-5 |
-| clock-pin slew at TT, top | 60 ps (sign-off's) | 72 of 11,077 pins over, up to 80.9 ps | full `signoff` run, top-signoff-5 |
-| port-register skew, top | 5% of the period, 62.5 ps (sign-off's) | 119 of 1,404 registers over at func SS, up to 76.4 ps | full `signoff` run, top-signoff-5 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +28.1 ps, hold +5.6 ps | runs/port_signoff.rst, eighth build (port-signoff-7) |
+| top sign-off | SIGNOFF PASS | not run on the twelfth run; the eighth run's full run gave SIGNOFF FAIL | runs/top_signoff.rst |
+| lnk_clk insertion and skew | 350 ps, 80 ps | 171.0 ps, 47.9 ps at SS | runs/port_route.rst, eighth build (port-route-8) |
+| partition share of core_clk insertion | about 100 ps | 89.1 to 121.1 ps at SS | runs/port_route.rst, eighth build (port-route-8) |
+| hold buffers, partition | under 8% of cell area | 3.34% | runs/port_route.rst, eighth build (port-route-8) |
+| SLVT cells, partition | under 25% | 0.7% | runs/port_route.rst, eighth build (port-route-8) |
+| partition static IR drop | 0.5% (share of 2.5%) | 0.22% at 8.10 mW | runs/port_signoff.rst, eighth build (port-signoff-7) |
+| top static IR drop | 2% (share of 2.5%) | not measured on the twelfth run | |
+| transition, top | 0.25 ns | not measured on the twelfth run | |
+| clock-pin slew at TT, top | 60 ps (sign-off's) | not measured on the twelfth run | |
+| port-register skew, top | 5% of the period, 62.5 ps (sign-off's) | not measured on the twelfth run | |
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
-| top placed setup at SS | within about 5% of 1,250 ps | -63.6 ps core_clk, +832.5 ps link clocks | runs/top_place.rst, fourth run |
-| top after clock tree, designed tree | setup at SS, hold at SS and FF | +11.9 ps setup, +17.7 ps hold at SS, +2.4 ps hold at FF, 2,090 hold buffers, estimated from placement | runs/top_cts.rst, top-cts-12 |
-| core_clk tree before routing, designed tree | 590 ps insertion, 100 ps skew, port registers within 62.5 ps | latest sink 529.9 ps at SS, 355.2 ps at FF; registers 430 to 547 ps at SS before repair (117 ps), estimated from placement; on the global routes no port register over 62.5 ps from the mean at SS (the earliest, a credit manager register, 34.9 ps under it) | runs/top_cts.rst, top-cts-11 and top-groute-10 |
-| clock-pin slew at TT, designed tree | 60 ps (sign-off's) | on the global routes, 17 of 11,109 pins over, up to 92.1 ps, all bank 3's registers across an SRAM from their leaf's driver | runs/top_route.rst, top-groute-11, a probe session |
-| top routed, flow's extraction, after the second ECO round | setup at SS, hold at SS and FF | +39.8 ps setup at SS, +32.3 ps hold at SS, +3.7 ps hold at FF (core_clk; link clocks +10.6 ps or more); 0 router violations | runs/top_route.rst, top-route-8e2 |
-| top routed, flow's extraction, after the first ECO round | setup at SS, hold at SS and FF | -22.5 ps setup at SS (1 endpoint), +8.7 ps hold at SS, -8.7 ps hold at FF (core_clk, 3 endpoints; link clocks +10.6 ps or more); 0 router violations | runs/top_route.rst, eighth run |
-| top routed, flow's extraction, before the ECO rounds | setup at SS, hold at SS and FF | +1.7 ps setup at SS, -24.0 ps hold at FF (core_clk, 25 endpoints; lnk1_clk -5.0 ps); 0 router violations | runs/top_route.rst, eighth run |
-| flat timing, func and shift | setup at SS, hold at SS and FF | +39.8 ps setup at SS, +3.7 ps hold at FF (core_clk), link clocks met (hold +5.1 ps at FF) | runs/top_route.rst, top-route-8e2 |
-| core_clk insertion through the partitions | 590 ps | 627.8 ps at SS, 421.5 ps at FF: missed at SS | runs/top_route.rst, top-route-8e2, flat timing |
-| core_clk skew, balanced sinks | 100 ps | 228.6 ps at SS, 159.5 ps at FF: missed | runs/top_route.rst, top-route-8e2, flat timing |
-| lnk_clk insertion and skew, flat | 350 ps, 80 ps | 176.2 ps, 47.1 ps at SS | runs/top_route.rst, top-route-8e2, flat timing |
-| hold buffers, top | under 10% of cell area | 7,172 buffers, 4.79% of the top's own cell area at FF | `make check-targets` recipe, top-route-8e2 |
-| SLVT cells, top | under 25% | 3.26% (2,679 of 82,117 cells) | `make check-targets` recipe, top-route-8e2 |
-| scan chains, top | every chain shifts, about 2,000 flops or fewer | 71 chains (64 in the partitions, 7 of the top's own, up to 1,735 flops), 0 of 64 bits wrong in each | `make scan-check LEVEL=cxl_rx` recipe, top-route-8e2 |
-| routing layers, top | signal and supply up to M7 | M7 and M7, nothing above | `make check-targets` recipe, top-route-8e2 |
-| top utilization | reported, no limit | 8.72% of the core outside macros; 40.7% with the macros counted as cells | `make check-targets` recipe, runs/top_route.rst, top-route-8e2 |
-| top size | about 54,000 own cells planned (40,000 locked as a ceiling) | 53,727 synthesized (11,077 flops), 73,500 placed with buffers | doc/specification.rst, Planned size; runs/top_place.rst |
+| top placed setup at SS | within about 5% of 1,250 ps | -57.2 ps core_clk (17 endpoints, residence counts) | runs/top_cts.rst, "Thirteenth clock tree stage" |
+| top after clock tree | setup at SS, hold at SS and FF | +10.0 ps setup, +14.6 ps hold at SS, +7.5 ps hold at FF, 2,249 hold buffers, estimated from placement | runs/top_cts.rst, top-cts-13 |
+| core_clk tree before routing | 590 ps insertion, 100 ps skew, port registers within 62.5 ps | latest sink 567.5 ps at SS, 369.2 ps at FF, balanced latency 483.2 ps over 10,668 registers, estimated from placement | runs/top_cts.rst, top-cts-13 |
+| top routed, flow's extraction, after the ECO rounds | setup at SS, hold at SS and FF | not measured on the twelfth run | |
+| top routed, flow's extraction, before the ECO rounds | setup at SS, hold at SS and FF | -21.0 ps setup at SS (2 SRAM write-data endpoints), +14.4 ps hold at SS, -3.1 ps hold at FF (2 endpoints); link clocks +664.4 ps setup, +7.8 ps hold at FF; 0 router violations | runs/top_route.rst, top-route-12 |
+| flat timing, func and shift | setup at SS, hold at SS and FF | not measured on the twelfth run | |
+| core_clk insertion through the partitions | 590 ps | not measured on the twelfth run; the top's own latest sink 575.5 ps at SS on the route's extraction | runs/top_route.rst, top-route-12 |
+| core_clk skew, balanced sinks | 100 ps | not measured on the twelfth run | |
+| lnk_clk insertion and skew, flat | 350 ps, 80 ps | not measured on the twelfth run | |
+| hold buffers, top | under 10% of cell area | not measured on the twelfth run | |
+| SLVT cells, top | under 25% | not measured on the twelfth run | |
+| scan chains, top | every chain shifts, about 2,000 flops or fewer | not measured on the twelfth run | |
+| routing layers, top | signal and supply up to M7 | not measured on the twelfth run | |
+| top utilization | reported, no limit | 40.8% with the macros counted as cells | runs/top_route.rst, top-route-12 |
+| top size | about 54,000 own cells planned (40,000 locked as a ceiling) | 55,838 synthesized (11,334 flops), 80,534 routed with buffers | doc/specification.rst, Planned size; `build/cxl_rx/reports/synth_stat.txt` and runs/top_route.rst, twelfth run |
 
 The partition's figures in the runs records are the flow's own timing on
 parasitics that the flow extracted, and its sign-off figures are `signoff`'s.
@@ -103,14 +91,14 @@ at those pins at FF. The specification's budget counts from the registers
 inside the partitions. The flow therefore leaves these inputs out of hold
 repair at the top, `signoff/pending` lists the item with a reason that starts
 with `tool:`, and the project's flat timing of both levels (`make -j2
-flat-timing`), which finds the registers, stands in for it. On the routed
-levels of the eighth routing run after its second ECO round (top-route-8e2) it found the link clocks' hold met, +5.1 ps at FF (runs/top_route.rst).
+flat-timing`), which finds the registers, stands in for it. Flat timing has
+not yet run on the twelfth run.
 
-Not yet measured: the designed tree after routing (clock-pin slew at TT,
-routed insertion and skew, the schedule's offsets), and a full `signoff`
-run of the top after its second ECO round. That round's slack and
-electrical checks ran (top-signoff-6); the other checks stand as the full
-run on the first round's database measured them.
+Not yet measured on the twelfth run: the ECO rounds' results, flat timing
+(routed insertion and skew through the partitions, the schedule's offsets),
+clock-pin slew at TT, the target checks, the scan shift and every check of
+`signoff` on the top. The pending rows for the top keep the figures of the
+runs that measured them, named in each row.
 
 ## Known weaknesses
 
