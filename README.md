@@ -34,8 +34,10 @@ rounds of the same make call repair. In the shift mode, with the 5 ns scan
 budgets, the scan ports meet with more than 4.4 ns to spare, and hold misses
 only at the link inputs of the `tool:` rows (below).
 
-The ECO rounds, fill, GDS and views of the twelfth run, its flat timing and
-its `signoff` run had not ended when these figures were written, so the
+The first ECO round's detailed route stopped once on a pin without an access
+point (DRT-1231) after an hour, and its retry was running when these figures
+were written. The ECO rounds, fill, GDS and views of the twelfth run, its
+flat timing and its `signoff` run had not ended then, so the
 top's routed, extracted and signed-off figures after its ECO rounds are not
 in this README, and the rows of the table below say which top figures are
 not measured on this build. A full `signoff` run of the top took about four
