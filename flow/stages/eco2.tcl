@@ -45,6 +45,14 @@ proc endpoints_under {delay margin} {
 # limit. The sinks across an SRAM from their driver get a copy of the driver
 # at their centre, fed from the driver's own input net, so that only one pin
 # is reached round the SRAM. A driver left with no sink is removed.
+# The move stays off. On the twelfth run the round with it moved 47 leaves
+# and, once routed, raised core_clk insertion from 573.0 to 608.8 ps at SS
+# and left 223 hold misses, down to -46.0 ps at FF, where one region tap's
+# stage took 117.5 ps; the copies join their drivers' input nets, which are
+# then routed again, and the round's repairs see them without wires. Which
+# of those nets delayed the tap was not traced. The tree stage splits a
+# leaf whose clock pins see high slew (flow/stages/clock_tree.tcl).
+set move_clock_leaves_across 0
 proc clock_leaves_across_srams {} {
   set block [ord::get_db_block]
   set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] &&
@@ -127,7 +135,7 @@ report_checks -path_delay max -slack_max $setup_margin -group_path_count 100 -fo
 # then setup without cloning gates or removing buffers, then hold, as in the
 # first round; only new and resized cells move, and only their nets and
 # their neighbours' are routed again.
-set leaves_across [clock_leaves_across_srams]
+set leaves_across [expr {$move_clock_leaves_across ? [clock_leaves_across_srams] : {}}]
 set repair [expr {($setup_before < 0 || $hold_before < 0 || $slew_before + $cap_before > 0 || [llength $leaves_across])
   && $::env(ECO) ne "0"}]
 set changed_cells 0
