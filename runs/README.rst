@@ -476,3 +476,21 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0
      - 82,184
+   * - `top-route-12e <top_route.rst>`_
+     - cxl_rx
+     - first ECO round on top-route-12: 33 flavour swaps, 2,389 hold buffers, 7,167 nets routed again, clean in one try with the pin list of the first try's DRT-1231
+     - -4.6 / +664.8
+     - -4.6
+     - -16.1 (ring_clk, FF)
+     - 0
+     - 0
+     - 82,380
+   * - `top-route-12e2x <top_route.rst>`_
+     - cxl_rx
+     - second ECO round with 47 clock leaves moved across SRAMs; not kept (core_clk insertion 608.8 ps at SS)
+     - -26.5 / +664.8
+     - -262.3
+     - -46.0 (FF)
+     - 0
+     - 0
+     - 82,422
