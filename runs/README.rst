@@ -494,3 +494,12 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0
      - 82,422
+   * - `top-route-12e2 <top_route.rst>`_
+     - cxl_rx
+     - second ECO round on top-route-12e, no clock leaf moved: 88 cells added or resized, 283 nets routed again; fill, GDS, views
+     - +11.2 / +664.8
+     - 0
+     - +9.9 (ring_clk, FF)
+     - 0
+     - 0
+     - 82,383
