@@ -88,11 +88,19 @@ and checks that the generator then stops; it runs in ``make signoff``.
 Routed arrivals
 ---------------
 
-No routed database of the designed tree has yet been through its ECO
-rounds, fill and views, so no routed arrivals of the schedule exist. The
-last figures are from the tenth run's global routes (top-groute-10,
-runs/top_route.rst): no port register over 62.5 ps from their mean at SS,
-the channels' registers at 437.9 to 466.7 ps against a mean of 463.9 ps.
+The table below is generated from the flat timing of the twelfth run's
+final database after its two ECO rounds (top-route-12e2, runs/top_route.rst).
+The SRAM clock pins arrive 39.0 ps after the balanced latency at SS
+(median; +13.2 to +59.1 ps) against the planned +30 ps, and the worst path
+into them, a write-data pin of bank 1, meets setup by 11.2 ps, which it
+would miss by 27.8 ps without the offset. Hold into the SRAMs at FF keeps
+11.0 ps. The insertion cap is met (572.8 ps at SS); the skew over the
+balanced sinks is not (220.7 ps at SS, 158.6 ps at FF, against 100 ps), an
+open item in ``signoff/pending``: it comes from the top's own registers,
+the bank word registers behind the SRAMs latest and the channel data
+registers earliest, not from the scheduled group.
+
+.. include:: skew_schedule_table.rst
 
 Port registers are never scheduled
 ----------------------------------

@@ -354,7 +354,7 @@ waited for the other checks' slots.
     ``u_queues/g_head[7].u_head/entry[0][65]_reg/CLK`` at 80.9 ps.
 
   Both follow from the core_clk tree that the pending row
-  ``cxl_rx_core_clk_insertion`` describes, and neither ECO round changes
+  ``cxl_rx_core_clk_insertion`` (now ``cxl_rx_core_clk_skew``) describes, and neither ECO round changes
   a clock net that these pins hang on.
 - DRC passed on 419 of the die's 2,093 windows, the run's own sample
   (``--seed`` draws others), with 159,389 markers in 17 rules that stock
@@ -412,3 +412,64 @@ build/signoff/cxl_rx_r8e2_timing2``, -j 8, 29 min)::
     SIGNOFF PARTIAL cxl_rx (not signed off): 2 passed; open: slack
 
 Each failing slack item is a link-input hold item under its ``tool:`` row.
+
+Twelfth run, in parts (top-signoff-7)
+-------------------------------------
+
+The twelfth run's final database, GDS and views after its second ECO round
+(top-route-12e2, runs/top_route.rst), with the partition's eighth build and
+its run port-signoff-7, were judged by three ``signoff run
+signoff/cxl_rx.toml --only ...`` runs side by side from 01:53 UTC, each
+with its own ``--out``, since a full run of the top takes about four hours.
+A run with ``--only`` gives no verdict that signs off.
+
+Timing (``--only parasitics,corners,slack,electrical -j 6 --out
+build/signoff/top_timing``, 35 min). As printed, with the pending rows'
+reasons cut::
+
+    PASS  parasitics   3 of 3 items passed, 2101 s
+    FAIL  electrical   13 of 19 items passed, 2101 s
+            fail slew/func/SS: 1 pins over; worst clkbuf_0_ring_clk/A 0.3122 ns (at most 0.25)
+            fail slew/func/TT: 1 pins over; worst clkbuf_0_ring_clk/A 0.2802 ns (at most 0.25)
+            fail slew/func/FF: 1 pins over; worst clkbuf_0_ring_clk/A 0.2671 ns (at most 0.25)
+            fail slew/shift/SS, TT, FF: the same pin
+    OPEN  slack        36 of 42 items passed, 2102 s
+            fail hold/func/SS: -0.048154 ns (at least 0), lnk5_flit_valid to u_port5/lnk_flit_valid; 4200 of 28091 endpoints miss
+            fail hold/func/TT: -0.053678 ns, 4200 endpoints
+            fail hold/func/FF: -0.056321 ns, lnk4_flit[9] to u_port4/lnk_flit[9]; 4200 endpoints
+            fail hold/shift/SS, TT, FF: the same
+    PASS  corners      11 of 11 items passed, 2102 s
+    figures: period_ns=1.25 setup_slack_ns=0.011214 hold_slack_ns=-0.056321
+
+- slack: setup is met in both modes at every corner, +11.2 ps at func SS
+  (the flow's figure). The shift mode is timed with the 5 ns scan budgets.
+  The only hold misses are the 4,200 link inputs of the ``tool:`` rows,
+  tried again with signoff 1.6d and failing as before (-48.2, -53.7 and
+  -56.3 ps at SS, TT and FF, where the eighth run gave -48.5, -55.7 and
+  -59.1 ps); flat timing of both levels meets them (+26.4 ps at SS, +6.5 ps
+  at FF, runs/top_route.rst).
+- electrical: one pin over the 0.25 ns transition limit, the input of the
+  ring clock's root buffer. The ``ring_clk`` port stands on the die's left
+  edge (x 0, y 90.5 um, M4) and ``clkbuf_0_ring_clk`` at (309.7, 144.7) um
+  (read from the second round's database), so the port's driver sees over
+  360 um of wire. The flow's electrical repair leaves clock nets alone and
+  both ECO rounds reported this one pin left. It stands in
+  ``signoff/pending`` (``cxl_rx:electrical:slew/*``) since this run;
+  closing it needs a buffer beside the port ahead of the tree, in the clock
+  tree stage, and the level routed again.
+
+Layout (``--only placement,macros,grid,routing,power,ir,lvs,levels,goals
+-j 4 --out build/signoff/top_layout``, started after the target checks at
+02:10): placement (4 of 4), grid (7 of 7), power (12 of 12; each partition
+counted with the 8.095 mW of port-signoff-7), macros (11 of 11) and LVS (7
+of 7, metal and vias traced to the cells' pins, the kit having no LVS deck)
+passed by 02:47; routing, ir, levels and goals had not printed when this
+was recorded at 03:02.
+
+Clocks (``--only clocks,sdc,constrained,exceptions -j 4 --out
+build/signoff/top_clocks``, started after flat timing at 02:05): its six
+timing sessions ended by 02:40, and its single-threaded audit sessions
+(about an hour each on the eighth run) were running when this was
+recorded, so clock-pin slew at TT, port-register skew, the SDC, constrained
+and exceptions checks have no figure on the twelfth run here. DRC, the
+function and logic checks on the final netlist and the record were not run.

@@ -10,7 +10,7 @@ node of the register ring.
 
 ![Partition after routing and fill](runs/img/port_final_r3.png)
 
-![Top after detailed routing, twelfth run (top-route-12)](runs/img/top_route_r12.png)
+![Top after its second ECO round, twelfth run (top-route-12e2)](runs/img/top_eco2_r12.png)
 
 The design is not signed off. The partition is: its eighth build, on the
 current RTL, gave SIGNOFF PASS in a full `signoff` run (port-signoff-7,
@@ -23,25 +23,26 @@ from the pin to each partition's column, at each layer's own width with
 double spacing, region taps fed from the trunk level that matches their
 depth, each clock gate at its registers, no delay buffers, leaves split
 where their clock pins' slew runs high, and the SRAM clock pins on the skew
-schedule (`flow/cxl_rx/skew_schedule.tcl`, doc/skew_schedule.rst). After the
-tree stage (top-cts-13) the latest sink came at 567.5 ps at SS, with setup
-+10.0 ps and hold +7.5 ps at FF estimated from placement. Global routing had
-no overflow (top-groute-12), and detailed routing ended with no violation in
-five iterations (top-route-12, runs/top_route.rst). On the flow's extraction
-of the routed database two SRAM write-data endpoints missed setup by up to
-21.0 ps at SS and two endpoints hold by up to 3.1 ps at FF, which the two ECO
-rounds of the same make call repair. In the shift mode, with the 5 ns scan
-budgets, the scan ports meet with more than 4.4 ns to spare, and hold misses
-only at the link inputs of the `tool:` rows (below).
+schedule (`flow/cxl_rx/skew_schedule.tcl`, doc/skew_schedule.rst). Global
+routing had no overflow (top-groute-12) and detailed routing ended with no
+violation (top-route-12). Two ECO rounds then repaired the routed database
+(top-route-12e, top-route-12e2, runs/top_route.rst): on the flow's
+extraction after them setup is met by 11.2 ps at SS and hold by 10.1 ps at
+FF on `core_clk` and 9.9 ps on `ring_clk`. Flat timing of both levels
+(`make -j2 flat-timing`) on that database meets every slack in func and
+shift and the 590 ps cap on `core_clk` insertion (572.8 ps at SS), and
+fails only `core_clk` skew (220.7 ps at SS against 100 ps,
+`signoff/pending`).
 
-The first ECO round's detailed route stopped once on a pin without an access
-point (DRT-1231) after an hour, and its retry was running when these figures
-were written. The ECO rounds, fill, GDS and views of the twelfth run, its
-flat timing and its `signoff` run had not ended then, so the
-top's routed, extracted and signed-off figures after its ECO rounds are not
-in this README, and the rows of the table below say which top figures are
-not measured on this build. A full `signoff` run of the top took about four
-hours on the eighth run.
+The top is not signed off: no full `signoff` run has judged the twelfth
+run, since one takes about four hours. Three runs of it in parts on the
+final database (top-signoff-7, runs/top_signoff.rst) give: setup met in
+func and shift at every corner (+11.2 ps at SS); hold missed only at the
+4,200 link inputs of the `tool:` rows (below), down to -56.3 ps at FF;
+one pin over the transition limit, the ring clock's root buffer input
+(312.2 ps at SS against 250 ps, `signoff/pending`); placement, grid, power, macros and LVS passed,
+while routing, IR drop, levels and goals had not ended when these figures
+were written.
 
 ## Targets and results
 
@@ -55,32 +56,32 @@ hours on the eighth run.
 | partition size | 24,000 cells | 27,063 cells at depth 8 | port-signoff-7 (synthesis); runs/port_depth.rst |
 | partition outline | 3:2 at 58% | 103.302 x 68.850 um core, 57.7% placed, 62.5% routed | runs/port_route.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +28.1 ps, hold +5.6 ps | runs/port_signoff.rst, eighth build (port-signoff-7) |
-| top sign-off | SIGNOFF PASS | not run on the twelfth run; the eighth run's full run gave SIGNOFF FAIL | runs/top_signoff.rst |
+| top sign-off | SIGNOFF PASS | not signed off: no full run on the twelfth run; in parts (top-signoff-7) setup passes, hold misses only at the link inputs of the `tool:` rows, one clock pin over the transition limit | runs/top_signoff.rst, top-signoff-7 |
 | lnk_clk insertion and skew | 350 ps, 80 ps | 171.0 ps, 47.9 ps at SS | runs/port_route.rst, eighth build (port-route-8) |
 | partition share of core_clk insertion | about 100 ps | 89.1 to 121.1 ps at SS | runs/port_route.rst, eighth build (port-route-8) |
 | hold buffers, partition | under 8% of cell area | 3.34% | runs/port_route.rst, eighth build (port-route-8) |
 | SLVT cells, partition | under 25% | 0.7% | runs/port_route.rst, eighth build (port-route-8) |
 | partition static IR drop | 0.5% (share of 2.5%) | 0.22% at 8.10 mW | runs/port_signoff.rst, eighth build (port-signoff-7) |
 | top static IR drop | 2% (share of 2.5%) | not measured on the twelfth run | |
-| transition, top | 0.25 ns | not measured on the twelfth run | |
+| transition, top | 0.25 ns | one pin over: `clkbuf_0_ring_clk/A` at 312.2 ps at SS (open, `signoff/pending`) | runs/top_signoff.rst, top-signoff-7 |
 | clock-pin slew at TT, top | 60 ps (sign-off's) | not measured on the twelfth run | |
 | port-register skew, top | 5% of the period, 62.5 ps (sign-off's) | not measured on the twelfth run | |
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -57.2 ps core_clk (17 endpoints, residence counts) | runs/top_cts.rst, "Thirteenth clock tree stage" |
 | top after clock tree | setup at SS, hold at SS and FF | +10.0 ps setup, +14.6 ps hold at SS, +7.5 ps hold at FF, 2,249 hold buffers, estimated from placement | runs/top_cts.rst, top-cts-13 |
 | core_clk tree before routing | 590 ps insertion, 100 ps skew, port registers within 62.5 ps | latest sink 567.5 ps at SS, 369.2 ps at FF, balanced latency 483.2 ps over 10,668 registers, estimated from placement | runs/top_cts.rst, top-cts-13 |
-| top routed, flow's extraction, after the ECO rounds | setup at SS, hold at SS and FF | not measured on the twelfth run | |
+| top routed, flow's extraction, after the ECO rounds | setup at SS, hold at SS and FF | +11.2 ps setup at SS, +16.9 ps hold at SS, +10.1 ps hold at FF (core_clk), +9.9 ps (ring_clk); link clocks +664.8 ps setup, +10.6 ps hold at FF; 0 router violations | runs/top_route.rst, top-route-12e2 |
 | top routed, flow's extraction, before the ECO rounds | setup at SS, hold at SS and FF | -21.0 ps setup at SS (2 SRAM write-data endpoints), +14.4 ps hold at SS, -3.1 ps hold at FF (2 endpoints); link clocks +664.4 ps setup, +7.8 ps hold at FF; 0 router violations | runs/top_route.rst, top-route-12 |
-| flat timing, func and shift | setup at SS, hold at SS and FF | not measured on the twelfth run | |
-| core_clk insertion through the partitions | 590 ps | not measured on the twelfth run; the top's own latest sink 575.5 ps at SS on the route's extraction | runs/top_route.rst, top-route-12 |
-| core_clk skew, balanced sinks | 100 ps | not measured on the twelfth run | |
-| lnk_clk insertion and skew, flat | 350 ps, 80 ps | not measured on the twelfth run | |
-| hold buffers, top | under 10% of cell area | not measured on the twelfth run | |
-| SLVT cells, top | under 25% | not measured on the twelfth run | |
-| scan chains, top | every chain shifts, about 2,000 flops or fewer | not measured on the twelfth run | |
-| routing layers, top | signal and supply up to M7 | not measured on the twelfth run | |
-| top utilization | reported, no limit | 40.8% with the macros counted as cells | runs/top_route.rst, top-route-12 |
-| top size | about 54,000 own cells planned (40,000 locked as a ceiling) | 55,838 synthesized (11,334 flops), 80,534 routed with buffers | doc/specification.rst, Planned size; `build/cxl_rx/reports/synth_stat.txt` and runs/top_route.rst, twelfth run |
+| flat timing, func and shift | setup at SS, hold at SS and FF | every slack met: core_clk +11.2 ps setup at SS, +5.6 ps hold at FF; link clocks +403.4 ps setup, +6.5 ps hold at FF; shift: setup +3,208.1 ps or more at SS, hold +5.6 ps at FF | `make -j2 flat-timing` on top-route-12e2, runs/top_route.rst |
+| core_clk insertion through the partitions | 590 ps | 572.8 ps at SS, 392.6 ps at FF | flat timing on top-route-12e2; doc/skew_schedule.rst |
+| core_clk skew, balanced sinks | 100 ps | 220.7 ps at SS, 158.6 ps at FF (open, `signoff/pending`) | flat timing on top-route-12e2; doc/skew_schedule.rst |
+| lnk_clk insertion and skew, flat | 350 ps, 80 ps | 173.5 ps, 48.2 ps at SS | flat timing on top-route-12e2 |
+| hold buffers, top | under 10% of cell area | 3.79% (5,845 buffers, 426.1 of 11,236.7 um2 at FF) | `make check-targets LEVEL=cxl_rx` on top-route-12e2 |
+| SLVT cells, top | under 25% | 3.55% (2,955 of 83,219 cells) | `make check-targets LEVEL=cxl_rx` on top-route-12e2 |
+| scan chains, top | every chain shifts, about 2,000 flops or fewer | 71 chains through both levels (58,338 flops) shift 64 bits each without error; longest 1,778 flops | `make scan-check LEVEL=cxl_rx` on top-route-12e2 |
+| routing layers, top | signal and supply up to M7 | M7 (0 wire or supply shape above it) | `make check-targets LEVEL=cxl_rx` on top-route-12e2 |
+| top utilization | reported, no limit | 40.9% with the macros counted as cells | runs/top_route.rst, top-route-12e2 |
+| top size | about 54,000 own cells planned (40,000 locked as a ceiling) | 55,838 synthesized (11,334 flops), 83,243 after the ECO rounds with buffers | doc/specification.rst, Planned size; `build/cxl_rx/reports/synth_stat.txt` and runs/top_route.rst, top-route-12e2 |
 
 The partition's figures in the runs records are the flow's own timing on
 parasitics that the flow extracted, and its sign-off figures are `signoff`'s.
@@ -93,14 +94,15 @@ at those pins at FF. The specification's budget counts from the registers
 inside the partitions. The flow therefore leaves these inputs out of hold
 repair at the top, `signoff/pending` lists the item with a reason that starts
 with `tool:`, and the project's flat timing of both levels (`make -j2
-flat-timing`), which finds the registers, stands in for it. Flat timing has
-not yet run on the twelfth run.
+flat-timing`), which finds the registers, stands in for it. On the twelfth run
+it meets these paths with +26.4 ps at SS and +6.5 ps at FF (top-route-12e2).
 
-Not yet measured on the twelfth run: the ECO rounds' results, flat timing
-(routed insertion and skew through the partitions, the schedule's offsets),
-clock-pin slew at TT, the target checks, the scan shift and every check of
-`signoff` on the top. The pending rows for the top keep the figures of the
-runs that measured them, named in each row.
+Not yet measured on the twelfth run: `signoff`'s clocks, sdc, constrained
+and exceptions checks (clock-pin slew at TT and port-register skew among
+them; that run was still in its single-threaded audits when these figures
+were written), its routing, IR drop and DRC, and the function and logic checks on the final
+netlist (gatesim, equiv, rtl, structure, crossings). The pending rows for
+the top keep the figures of the runs that measured them, named in each row.
 
 ## Known weaknesses
 
