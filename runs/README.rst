@@ -503,3 +503,12 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - 0
      - 82,383
+   * - `top-signoff-7 <top_signoff.rst>`_
+     - cxl_rx
+     - signoff in parts on top-route-12e2 (no verdict): slack OPEN (hold misses only at the link inputs, tool: rows), electrical FAIL (clkbuf_0_ring_clk/A 312.2 ps), placement, grid, power, macros, LVS PASS; clocks and routing not ended
+     - +11.2 (func SS)
+     -
+     - -56.3 link inputs (tool: rows) only
+     - 0
+     - not run
+     - as top-route-12e2
