@@ -505,7 +505,7 @@ estimated from placement. Area is the standard-cell area without taps.
      - 82,383
    * - `top-signoff-7 <top_signoff.rst>`_
      - cxl_rx
-     - signoff in parts on top-route-12e2 (no verdict): slack OPEN (hold misses only at the link inputs, tool: rows), electrical FAIL (clkbuf_0_ring_clk/A 312.2 ps), placement, grid, power, macros, LVS PASS; clocks and routing not ended
+     - signoff in parts on top-route-12e2 (no verdict): slack OPEN (hold misses only at the link inputs, tool: rows), electrical FAIL (clkbuf_0_ring_clk/A 312.2 ps), placement, grid, power, macros, LVS, ir PASS; clocks and routing not ended
      - +11.2 (func SS)
      -
      - -56.3 link inputs (tool: rows) only

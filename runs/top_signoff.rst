@@ -463,8 +463,10 @@ Layout (``--only placement,macros,grid,routing,power,ir,lvs,levels,goals
 02:10): placement (4 of 4), grid (7 of 7), power (12 of 12; each partition
 counted with the 8.095 mW of port-signoff-7), macros (11 of 11) and LVS (7
 of 7, metal and vias traced to the cells' pins, the kit having no LVS deck)
-passed by 02:47; routing, ir, levels and goals had not printed when this
-was recorded at 03:02.
+passed by 02:47, and ir (2 of 2: 0.50% on VDD and 0.41% on VSS, static,
+with ideal supplies on the 95 M7 pin shapes of each net, from
+``build/signoff/top_layout/ir/*.log``) at 03:10; routing, levels and goals
+had not printed when this was recorded at 03:12.
 
 Clocks (``--only clocks,sdc,constrained,exceptions -j 4 --out
 build/signoff/top_clocks``, started after flat timing at 02:05): its six

@@ -40,9 +40,9 @@ final database (top-signoff-7, runs/top_signoff.rst) give: setup met in
 func and shift at every corner (+11.2 ps at SS); hold missed only at the
 4,200 link inputs of the `tool:` rows (below), down to -56.3 ps at FF;
 one pin over the transition limit, the ring clock's root buffer input
-(312.2 ps at SS against 250 ps, `signoff/pending`); placement, grid, power, macros and LVS passed,
-while routing, IR drop, levels and goals had not ended when these figures
-were written.
+(312.2 ps at SS against 250 ps, `signoff/pending`); placement, grid, power, macros, LVS
+and IR drop (0.50% on VDD, 0.41% on VSS, static) passed, while routing,
+levels and goals had not ended when these figures were written.
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ were written.
 | hold buffers, partition | under 8% of cell area | 3.34% | runs/port_route.rst, eighth build (port-route-8) |
 | SLVT cells, partition | under 25% | 0.7% | runs/port_route.rst, eighth build (port-route-8) |
 | partition static IR drop | 0.5% (share of 2.5%) | 0.22% at 8.10 mW | runs/port_signoff.rst, eighth build (port-signoff-7) |
-| top static IR drop | 2% (share of 2.5%) | not measured on the twelfth run | |
+| top static IR drop | 2% (share of 2.5%) | 0.50% on VDD, 0.41% on VSS | runs/top_signoff.rst, top-signoff-7 |
 | transition, top | 0.25 ns | one pin over: `clkbuf_0_ring_clk/A` at 312.2 ps at SS (open, `signoff/pending`) | runs/top_signoff.rst, top-signoff-7 |
 | clock-pin slew at TT, top | 60 ps (sign-off's) | not measured on the twelfth run | |
 | port-register skew, top | 5% of the period, 62.5 ps (sign-off's) | not measured on the twelfth run | |
@@ -100,7 +100,7 @@ it meets these paths with +26.4 ps at SS and +6.5 ps at FF (top-route-12e2).
 Not yet measured on the twelfth run: `signoff`'s clocks, sdc, constrained
 and exceptions checks (clock-pin slew at TT and port-register skew among
 them; that run was still in its single-threaded audits when these figures
-were written), its routing, IR drop and DRC, and the function and logic checks on the final
+were written), its routing and DRC, and the function and logic checks on the final
 netlist (gatesim, equiv, rtl, structure, crossings). The pending rows for
 the top keep the figures of the runs that measured them, named in each row.
 
