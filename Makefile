@@ -65,6 +65,24 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/logs
 	$(YOSYS) -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
 
+# REGISTER ARRAY NAMES
+# The synthesised netlist with the RTL's element names on the flops of
+# register arrays that synthesis widened into words, and the renames that
+# the final stage makes on the routed database. Sign-off compares both
+# netlists under these names.
+ARRAY_RTL_FILES := $(sort $(foreach level,$(LEVELS),$(RTL.$(level))))
+
+$(BUILD)/stamps/names: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $< scripts/array_words.tcl scripts/array_names.py flow/lib/kit.tcl flow/$(LEVEL)/setup.tcl \
+	  $(ARRAY_RTL_FILES) --set REQ_FIFO_DEPTH=$(REQ_FIFO_DEPTH)
+
+$(BUILD)/1_synth_names.v: $(BUILD)/stamps/names
+	ARRAY_RTL_FILES="$(ARRAY_RTL_FILES)" ARRAY_WORDS=$(BUILD)/array_words.txt \
+	  $(YOSYS) -q -l $(BUILD)/logs/1_names.log -c scripts/array_words.tcl
+	$(PYTHON) scripts/array_names.py $(LEVEL) $(BUILD)/array_words.txt $(BUILD)/1_synth.v $@.part \
+	  $(BUILD)/array_names.txt
+	mv $@.part $@
+
 # FLOORPLAN
 $(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v FORCE
 	@$(STAMP) $@ $< flow/stages/floorplan.tcl flow/stages/check_mode.tcl flow/stages/check_grid.tcl \
@@ -166,9 +184,9 @@ $(BUILD)/5_3_eco2.odb: $(BUILD)/stamps/eco2
 	$(call eco_tries,5_3_eco2,flow/stages/eco2.tcl,)
 
 # FILL AND GDS
-$(BUILD)/stamps/final: $(BUILD)/$(LAST_ECO).odb FORCE
-	@$(STAMP) $@ $< flow/stages/final.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_LIB) \
-	  $(SETUP) $(SDC)
+$(BUILD)/stamps/final: $(BUILD)/$(LAST_ECO).odb $(BUILD)/1_synth_names.v FORCE
+	@$(STAMP) $@ $< $(BUILD)/array_names.txt flow/stages/final.tcl flow/stages/array_names.tcl \
+	  scripts/stream_gds.py scripts/layout_image.py $(FLOW_LIB) $(SETUP) $(SDC)
 
 $(BUILD)/6_final.gds: $(BUILD)/stamps/final
 	$(RUN_OPENROAD) $(BUILD)/logs/6_final.log flow/stages/final.tcl

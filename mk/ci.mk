@@ -9,9 +9,10 @@ SIGNOFF ?= signoff
 CI_OUT := build/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-flow-top check-floorplan test-checks
+.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-flow-top check-floorplan test-checks \
+  test-array-names
 
-ci: ci-function ci-flow ci-flow-top test-checks xcheck test-xcheck
+ci: ci-function ci-flow ci-flow-top test-checks xcheck test-xcheck test-array-names
 
 ci-function: ci-function-top ci-function-partition
 
@@ -43,3 +44,14 @@ test-checks: ci-flow
 	! LEVEL=cxl_rx_port SETUP=tests/cases/partition_setup_m7.tcl FLOORPLAN_DB=build/cxl_rx_port/2_floorplan.odb \
 	  PLACED_DB=build/cxl_rx_port/3_place.odb SCAN_CHAINS=build/cxl_rx_port/reports/scan_chains.txt \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+
+# The renames of widened register arrays' flops (scripts/array_names.py) on
+# a small netlist: the expected renames, and a failure on a flop whose bit
+# lies outside its word.
+test-array-names:
+	@mkdir -p build/tests
+	$(PYTHON) scripts/array_names.py top tests/cases/array_names_words.txt tests/cases/array_names.v \
+	  build/tests/array_names.v build/tests/array_names.txt
+	diff tests/cases/array_names_renames.txt build/tests/array_names.txt
+	! $(PYTHON) scripts/array_names.py top tests/cases/array_names_words.txt tests/cases/array_names_outside.v \
+	  build/tests/array_names_outside.v build/tests/array_names_outside.txt

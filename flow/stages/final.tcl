@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 # level may take a second round.
 open_stage $::env(LAST_ECO) {SS FF}
 
+# REGISTER ARRAY NAMES
+source flow/stages/array_names.tcl
+puts "array_names: [rename_array_flops $build/array_names.txt] flops renamed"
+
 # FILL
 # A gap is filled in the threshold voltage of its neighbours, so the fillers
 # of every flavour are offered.
