@@ -30,8 +30,8 @@ ci-flow:
 # CI does not place the top, so its constraints are held on its synthesized
 # netlist, with the partition as a black box.
 ci-flow-top:
-	env -u BUILD $(MAKE) synth LEVEL=cxl_rx
-	$(SIGNOFF) run signoff/cxl_rx.toml --early build/cxl_rx/1_synth.v --out $(CI_OUT)/ci_cxl_rx_early
+	env -u BUILD $(MAKE) build/cxl_rx/1_synth_names.v LEVEL=cxl_rx
+	$(SIGNOFF) run signoff/cxl_rx.toml --early build/cxl_rx/1_synth_names.v --out $(CI_OUT)/ci_cxl_rx_early
 
 check-floorplan:
 	LEVEL=$(LEVEL) SETUP=flow/$(LEVEL)/setup.tcl FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/3_place.odb \

@@ -1,22 +1,22 @@
 name,figure,value
-cxl_rx,bench_cycles,3772
+cxl_rx,bench_cycles,3788
 cxl_rx,bench_issued_per_kcycle,2000
 cxl_rx,bench_max_request_latency_ps,10750
 cxl_rx,bench_max_response_latency_ps,7750
 cxl_rx,bench_port_requests_per_kcycle,1000
-cxl_rx,cell_area_um2,10917.1
+cxl_rx,cell_area_um2,11236.7
 cxl_rx,core_area_um2,202785
 cxl_rx,die_area_um2,205325
 cxl_rx,excepted_endpoints,1912
 cxl_rx,exceptions,20
-cxl_rx,hold_slack_ns,-0.059133
+cxl_rx,hold_slack_ns,-0.056321
 cxl_rx,max_delays_ns,17.875
 cxl_rx,period_ns,1.25
-cxl_rx,power_mw,166.638
-cxl_rx,setup_slack_ns,-0.022462
-cxl_rx,synth_cells,53727
-cxl_rx,timed_endpoints,66350
-cxl_rx,wire_length_um,1.34678e+06
+cxl_rx,power_mw,167.771
+cxl_rx,setup_slack_ns,0.011214
+cxl_rx,synth_cells,55814
+cxl_rx,timed_endpoints,67374
+cxl_rx,wire_length_um,1.35853e+06
 cxl_rx_port,bench_cycles,3788
 cxl_rx_port,bench_issued_per_kcycle,2000
 cxl_rx_port,bench_max_request_latency_ps,10750

@@ -7,7 +7,10 @@ patience = 6
 top = "build/cxl_rx"
 
 [files]
-synth = "$top/1_synth.v"
+# The synthesised netlist with the RTL's element names on the flops of
+# register arrays that synthesis widened into words; the final stage gives
+# the routed database the same names (scripts/array_names.py).
+synth = "$top/1_synth_names.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 

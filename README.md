@@ -190,7 +190,7 @@ each stage. A stage is rebuilt only when the content of its inputs changes.
 | command | result |
 |---|---|
 | `make place LEVEL=cxl_rx_port` | synthesis, scan swap, floorplan and placement |
-| `make finish LEVEL=cxl_rx_port` | clock tree, global routing with its repairs (`groute`), detailed routing (`route`), the hold ECO on the routed database (`eco`), fill and GDS |
+| `make finish LEVEL=cxl_rx_port` | clock tree, global routing with its repairs (`groute`), detailed routing (`route`), the hold ECO on the routed database (`eco`), the RTL's element names on the flops of register arrays that synthesis widened into words (`1_synth_names.v` and the final database), fill and GDS |
 | `make views LEVEL=cxl_rx_port` | LEF, GDS, netlist and one Liberty model a corner for the top |
 | `make views LEVEL=cxl_rx` | the top to GDS and views, on the partition's views, with a second ECO round on the first round's database (`eco2`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes of both levels in `build/handoff`, with `MANIFEST.txt` (with `HANDOFF_VIEWS=0`, from the views as they stand, without bringing the flow up to date) |
