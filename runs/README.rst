@@ -512,3 +512,21 @@ estimated from placement. Area is the standard-cell area without taps.
      - 0
      - not run
      - as top-route-12e2
+   * - `top-signoff-8 <top_signoff.rst>`_
+     - cxl_rx
+     - full signoff run on top-route-12e2 (SIGNOFF FAIL): rtl FAIL (widened arrays' flop names), clocks FAIL (stale port-skew row; 4 clock pins at up to 65.2 ps at TT), slack, electrical, mutants OPEN; DRC, LVS, routing, ir, power, SDC audits PASS
+     - +11.2 (func SS)
+     -
+     - -56.3 link inputs (tool: rows) only
+     - 0
+     - 0 (deck on 419 of 2,093 windows)
+     - 11,237
+   * - `top-signoff-8n <top_signoff.rst>`_
+     - cxl_rx
+     - final stage with the array renames (4,531 flops) on a copy of top-route-12e2; signoff --only logic,gatesim: size, structure, equiv, crossings, rtl, gatesim PASS
+     - as top-route-12e2
+     -
+     - as top-route-12e2
+     - 0
+     - not run
+     - as top-route-12e2

@@ -475,3 +475,114 @@ timing sessions ended by 02:40, and its single-threaded audit sessions
 recorded, so clock-pin slew at TT, port-register skew, the SDC, constrained
 and exceptions checks have no figure on the twelfth run here. DRC, the
 function and logic checks on the final netlist and the record were not run.
+
+Twelfth run, full run (top-signoff-8)
+-------------------------------------
+
+``signoff run signoff/cxl_rx.toml --record -j 14 --out
+build/signoff/cxl_rx`` judged the twelfth run's final database, GDS and
+views after its second ECO round (top-route-12e2), with the partition's
+eighth build (port-signoff-7), from 03:32 UTC. Most of its 4 h 12 min went
+to two single-threaded audit sessions of the SDC (func SS 72 min, shift
+SS 72 min) and to the routing check's strips. As printed, with the
+pending rows' reasons cut::
+
+    PASS  lock, size, structure, equiv, design, bench, coverage, gatesim,
+          crossings, placement, drc, lvs, grid, macros, parasitics,
+          corners, power, exceptions, constrained, sdc, ir,
+          routing, levels, goals
+    N/A   rebuilt, frozen, antenna, faults
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    FAIL  rtl          4 of 6 items passed, 430 s
+            fail registers: 424 of 10906 registers' next states differ from the RTL: u_credit.room[1][0], ...
+            fail macros: 992 of 5728 macro inputs differ from the RTL: u_queues.g_bank[7].u_bank.u_sram_low.u_ram/addr_in[0], ...
+            note: 404 registers of the RTL have no partner: u_queues.u_residence.current_count[7][7], ...
+            note: 404 registers of the final netlist have no partner: u_credit.outstanding[0][0], u_credit.outstanding[0][10]_reg, ...
+    OPEN  mutants      1 of 2 items passed, 452 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    OPEN  electrical   13 of 19 items passed, 4001 s
+            fail slew/func/SS: 1 pins over; worst clkbuf_0_ring_clk/A 0.3122 ns (at most 0.25)
+            fail slew/func/TT, FF and shift/SS, TT, FF: the same pin, 0.2802 ns at TT, 0.2671 ns at FF
+    OPEN  slack        36 of 42 items passed, 4001 s
+            fail hold/func/SS: -0.048154 ns (at least 0), lnk5_flit_valid to u_port5/lnk_flit_valid; 4200 of 28091 endpoints miss
+            fail hold/func/TT: -0.053678 ns, 4200 endpoints
+            fail hold/func/FF: -0.056321 ns, lnk4_flit[9] to u_port4/lnk_flit[9]; 4200 endpoints
+            fail hold/shift/SS, TT, FF: the same
+    FAIL  clocks       14 of 17 items passed, 12960 s
+            fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row cxl_rx:clocks:port_skew/func/SS/core_clk: remove the row
+            fail slew/func/TT: 65.175 ps (at most 60), u_queues/g_bank[4].u_bank/word[105]_reg/CLK; 4 of 11334 pins over
+            fail slew/shift/TT: the same
+    figures: ... synth_cells=55814 cell_area_um2=11237 wire_length_um=1.3585e+06 power_mw=167.77
+             period_ns=1.25 setup_slack_ns=0.011214 hold_slack_ns=-0.056321 timed_endpoints=67374
+    SIGNOFF FAIL cxl_rx (not signed off): 24 passed; failed: rtl, clocks; open: mutants, slack, electrical
+
+What each failure is:
+
+- rtl: the check pairs the final netlist's registers with the RTL's by
+  name. Synthesis (OPT_MEM_WIDEN, 24 arrays in the synthesis log) merges
+  the elements of small register arrays into wide words and names the
+  flops after the words, so that ``u_credit/room[1][0]_reg`` holds element
+  2 of ``room`` and ``u_credit/outstanding[0][10]_reg`` bit 4 of element 1;
+  404 registers found no partner and 424 registers' next states, and 992
+  SRAM inputs fed from them, could not be proved. It is a fault of the
+  netlist's names, not of its logic: equiv (final netlist against the
+  synthesised one) and gatesim (the bench on both netlists) passed. The
+  final stage now gives those flops their RTL element names (commit
+  3d2c2c3, ``1_synth_names.v`` for the synthesised netlist, and the same
+  renames on the routed database before fill), and sign-off compares the
+  netlists under these names (``synth = "$top/1_synth_names.v"``).
+  Run on the twelfth run's database through the new final stage (4,531
+  flops renamed; a copy of the build, ``build/cxl_rx_r12n``), ``--only
+  logic,gatesim`` (top-signoff-8n, below) passes rtl (6 of 6) and equiv.
+- mutants: the five survivors of the pending row and of the README's
+  Known weaknesses, as before.
+- electrical: the ring clock's root buffer input, as in top-signoff-7.
+- slack: only the 4,200 link inputs of the ``tool:`` rows, as in
+  top-signoff-7; setup is met in both modes at every corner.
+- clocks: port-register skew now passes (51.6 ps at SS, 41.0 ps at TT, 35.7 ps
+  at FF on ``core_clk`` over 1,406 port registers, against 62.5 ps), so
+  its pending row
+  (``cxl_rx:clocks:port_skew/func/SS/core_clk``, from the eighth run) is
+  removed. Clock-pin slew at TT fails at 4 of the 11,334 clock pins,
+  bank 4's ``word[105]_reg`` to ``word[108]_reg`` at 63.8 to 65.2 ps
+  (``timing/func/TT/sta.tsv``), where the eighth run had 72 pins up to
+  80.9 ps. The four are the only sinks of
+  ``clknet_4_5__leaf_u_queues/g_bank[4].u_bank/gated_clk``, whose
+  ``BUFx16f`` leaf buffer stands at (453.1, 136.4) um, about 25 um right
+  of and 22 um below them (read from ``6_final.def``). The pending row
+  ``cxl_rx:clocks:slew/*`` carries these figures.
+
+DRC passed on 419 of the die's 2,093 windows that the deck drew, with
+157,438 markers in 17 rules that stock blocks break too, not judged; LVS
+traced the GDS's metal and vias to the cells' pins (the kit has no LVS
+deck). Static IR drop passed (2 of 2).
+
+The renamed database (top-signoff-8n)
+-------------------------------------
+
+The final stage with the array renames was run on a copy of the twelfth
+run's build (``make finish LEVEL=cxl_rx BUILD=build/cxl_rx_r12n
+THREADS=8``, stamps of the earlier stages unchanged, about 15 min). Its DEF is
+the earlier final DEF line for line once the 4,531 renames are applied to
+the earlier one (compared by script, sorted lines), so only instance names
+changed. ``signoff run CONFIG --only logic,gatesim -D top=build/cxl_rx_r12n -j 3``,
+with CONFIG a copy of signoff/cxl_rx.toml whose ``synth`` entry names
+``1_synth_names.v`` (the entry that the configuration now has), as
+printed::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 81 s
+    PASS  structure    6 of 6 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  crossings    9 of 9 items passed, 232 s
+    PASS  rtl          6 of 6 items passed, 285 s
+    PASS  gatesim      24 of 24 items passed, 427 s
+    figures: synth_cells=55814
+
+A run with ``--only`` gives no verdict. The other checks of top-signoff-8
+were not run again on the renamed database; they read no instance name
+that the renames change (no pattern in signoff/cxl_rx.toml or the SDC
+names a renamed array). The partition has no widened array: its final
+stage with the renames (0 flops) wrote the same database and DEF byte for
+byte as its eighth build (compared with cmp on a copy), so its views were
+not written again.

@@ -34,15 +34,21 @@ shift and the 590 ps cap on `core_clk` insertion (572.8 ps at SS), and
 fails only `core_clk` skew (220.7 ps at SS against 100 ps,
 `signoff/pending`).
 
-The top is not signed off: no full `signoff` run has judged the twelfth
-run, since one takes about four hours. Three runs of it in parts on the
-final database (top-signoff-7, runs/top_signoff.rst) give: setup met in
-func and shift at every corner (+11.2 ps at SS); hold missed only at the
-4,200 link inputs of the `tool:` rows (below), down to -56.3 ps at FF;
-one pin over the transition limit, the ring clock's root buffer input
-(312.2 ps at SS against 250 ps, `signoff/pending`); placement, grid, power, macros, LVS
-and IR drop (0.50% on VDD, 0.41% on VSS, static) passed, while routing,
-levels and goals had not ended when these figures were written.
+The top is not signed off. A full `signoff` run of the twelfth run's final
+database (top-signoff-8, 4 h 12 min, runs/top_signoff.rst) gave SIGNOFF
+FAIL: 24 checks passed, among them DRC, LVS, routing, IR drop (0.50%),
+power, the SDC audits and port-register skew (51.6 ps at SS against
+62.5 ps); setup is met in func and shift at every corner (+11.2 ps at SS).
+Open under their `signoff/pending` rows: hold at the 4,200 link inputs of
+the `tool:` rows (below), down to -56.3 ps at FF; one pin over the
+transition limit, the ring clock's root buffer input (312.2 ps at SS
+against 250 ps); 4 of 11,334 clock pins over the 60 ps clock-pin slew at
+TT (65.2 ps); the top mutant draw (25 of 30). Failed: rtl, on the names of
+flops of register arrays that synthesis widened into words, which the
+final stage now renames to the RTL's (`scripts/array_names.py`); on the
+renamed database, rtl and equiv pass (top-signoff-8n); and clocks, on the
+pending row for port-register skew under which nothing failed any more,
+now removed.
 
 ## Targets and results
 
@@ -50,22 +56,22 @@ levels and goals had not ended when these figures were written.
 |---|---|---|---|
 | requests from one port | 1,000 per 1,000 core cycles | 1,000 | bench, workload run |
 | requests issued | 2,000 per 1,000 core cycles | 2,000 | bench, workload run |
-| RTL lines and branches covered | 90% | 99.5% and 98.4% (top bench) | `signoff --only coverage`, commit 13fb798 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open, `signoff/pending`), 18 of 20 | `signoff --only mutants`, commit 13fb798 |
+| RTL lines and branches covered | 90% | 99.5% and 98.4% (top bench) | runs/top_signoff.rst, top-signoff-8 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open, `signoff/pending`), 18 of 20 | runs/top_signoff.rst, top-signoff-8 |
 | mutants caught, partition | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | runs/port_signoff.rst, eighth build (port-signoff-7) |
 | partition size | 24,000 cells | 27,063 cells at depth 8 | port-signoff-7 (synthesis); runs/port_depth.rst |
 | partition outline | 3:2 at 58% | 103.302 x 68.850 um core, 57.7% placed, 62.5% routed | runs/port_route.rst |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +28.1 ps, hold +5.6 ps | runs/port_signoff.rst, eighth build (port-signoff-7) |
-| top sign-off | SIGNOFF PASS | not signed off: no full run on the twelfth run; in parts (top-signoff-7) setup passes, hold misses only at the link inputs of the `tool:` rows, one clock pin over the transition limit | runs/top_signoff.rst, top-signoff-7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl failed on widened arrays' flop names (passes on the renamed database, top-signoff-8n), clocks on a stale pending row; open: link-input hold (`tool:` rows), one pin over the transition limit, 4 clock pins over 60 ps at TT, mutants 25 of 30 | runs/top_signoff.rst, top-signoff-8 |
 | lnk_clk insertion and skew | 350 ps, 80 ps | 171.0 ps, 47.9 ps at SS | runs/port_route.rst, eighth build (port-route-8) |
 | partition share of core_clk insertion | about 100 ps | 89.1 to 121.1 ps at SS | runs/port_route.rst, eighth build (port-route-8) |
 | hold buffers, partition | under 8% of cell area | 3.34% | runs/port_route.rst, eighth build (port-route-8) |
 | SLVT cells, partition | under 25% | 0.7% | runs/port_route.rst, eighth build (port-route-8) |
 | partition static IR drop | 0.5% (share of 2.5%) | 0.22% at 8.10 mW | runs/port_signoff.rst, eighth build (port-signoff-7) |
-| top static IR drop | 2% (share of 2.5%) | 0.50% on VDD, 0.41% on VSS | runs/top_signoff.rst, top-signoff-7 |
-| transition, top | 0.25 ns | one pin over: `clkbuf_0_ring_clk/A` at 312.2 ps at SS (open, `signoff/pending`) | runs/top_signoff.rst, top-signoff-7 |
-| clock-pin slew at TT, top | 60 ps (sign-off's) | not measured on the twelfth run | |
-| port-register skew, top | 5% of the period, 62.5 ps (sign-off's) | not measured on the twelfth run | |
+| top static IR drop | 2% (share of 2.5%) | 0.50% on VDD, 0.41% on VSS | runs/top_signoff.rst, top-signoff-8 |
+| transition, top | 0.25 ns | one pin over: `clkbuf_0_ring_clk/A` at 312.2 ps at SS (open, `signoff/pending`) | runs/top_signoff.rst, top-signoff-8 |
+| clock-pin slew at TT, top | 60 ps (sign-off's) | 4 of 11,334 pins over, up to 65.2 ps (bank 4's `word[105]` to `word[108]` registers; open, `signoff/pending`) | runs/top_signoff.rst, top-signoff-8 |
+| port-register skew, top | 5% of the period, 62.5 ps (sign-off's) | 51.6 ps at SS, 41.0 ps at TT, 35.7 ps at FF (core_clk, 1,406 port registers) | runs/top_signoff.rst, top-signoff-8 |
 | top outline | 4:1, channels of 10 um or less | 906.390 x 226.530 um die, 8.586 um channels | runs/top_place.rst |
 | top placed setup at SS | within about 5% of 1,250 ps | -57.2 ps core_clk (17 endpoints, residence counts) | runs/top_cts.rst, "Thirteenth clock tree stage" |
 | top after clock tree | setup at SS, hold at SS and FF | +10.0 ps setup, +14.6 ps hold at SS, +7.5 ps hold at FF, 2,249 hold buffers, estimated from placement | runs/top_cts.rst, top-cts-13 |
@@ -97,12 +103,12 @@ with `tool:`, and the project's flat timing of both levels (`make -j2
 flat-timing`), which finds the registers, stands in for it. On the twelfth run
 it meets these paths with +26.4 ps at SS and +6.5 ps at FF (top-route-12e2).
 
-Not yet measured on the twelfth run: `signoff`'s clocks, sdc, constrained
-and exceptions checks (clock-pin slew at TT and port-register skew among
-them; that run was still in its single-threaded audits when these figures
-were written), its routing and DRC, and the function and logic checks on the final
-netlist (gatesim, equiv, rtl, structure, crossings). The pending rows for
-the top keep the figures of the runs that measured them, named in each row.
+The renames change instance names only: the renamed final DEF equals the
+earlier one line for line once the renames are applied (compared by
+script). Of top-signoff-8's checks, only the logic checks and gatesim were
+run again on the renamed database (top-signoff-8n); the others read no
+renamed name and were not run again. No full run has judged the renamed
+database.
 
 ## Known weaknesses
 
