@@ -53,5 +53,7 @@ test-array-names:
 	$(PYTHON) scripts/array_names.py top tests/cases/array_names_words.txt tests/cases/array_names.v \
 	  build/tests/array_names.v build/tests/array_names.txt
 	diff tests/cases/array_names_renames.txt build/tests/array_names.txt
-	! $(PYTHON) scripts/array_names.py top tests/cases/array_names_words.txt tests/cases/array_names_outside.v \
+	sed 's/arr\[1\]\[5\]_reg/arr[1][6]_reg/' tests/cases/array_names.v > build/tests/array_names_outside_in.v
+	grep -q 'arr\[1\]\[6\]_reg' build/tests/array_names_outside_in.v
+	! $(PYTHON) scripts/array_names.py top tests/cases/array_names_words.txt build/tests/array_names_outside_in.v \
 	  build/tests/array_names_outside.v build/tests/array_names_outside.txt
